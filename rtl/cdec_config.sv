@@ -422,15 +422,21 @@ module cdec_config (
   end
 
   always_comb begin
+    // Each field is a two-way select between fixed slices of the two
+    // copies: a part-select at an offset that depends on sel_q would
+    // describe a shifter over the whole 5,376-bit vector.
     for (int t = 0; t < 8; t++) begin
       for (int e = 0; e < 16; e++) begin
-        huff_value[(t*16+e)*16 +: 16] = entry_flat[((8*sel_q+t)*16+e)*21+5 +: 16];
-        huff_len[(t*16+e)*5 +: 5] = entry_flat[((8*sel_q+t)*16+e)*21 +: 5];
+        huff_value[(t*16+e)*16 +: 16] = sel_q ? entry_flat[((8+t)*16+e)*21+5 +: 16]
+                                              : entry_flat[(t*16+e)*21+5 +: 16];
+        huff_len[(t*16+e)*5 +: 5] = sel_q ? entry_flat[((8+t)*16+e)*21 +: 5]
+                                          : entry_flat[(t*16+e)*21 +: 5];
       end
       huff_count[t*5 +: 5] = count_store[sel_q][t];
     end
     for (int k = 0; k < 64; k++) begin
-      arith_sym[k*8 +: 8] = symbol_flat[(64*sel_q+k)*8 +: 8];
+      arith_sym[k*8 +: 8] = sel_q ? symbol_flat[(64+k)*8 +: 8]
+                                  : symbol_flat[k*8 +: 8];
     end
     arith_count = arith_store[sel_q];
   end

@@ -536,9 +536,17 @@ module cdec_huffman (
   assign result_count = huff_count[result_table * 5 +: 5];
 
   always_comb begin
+    // The table is chosen by comparison, one fixed slice per table: a
+    // part-select at a variable offset would describe a shifter over
+    // all eight tables.
     for (int e = 0; e < ENTRIES; e++) begin
-      match_next[e] = (huff_len[(result_table * ENTRIES + e) * 5 +: 5] == result_length)
-                    && (5'(e) < result_count);
+      match_next[e] = 1'b0;
+      for (int t = 0; t < TABLES; t++) begin
+        if (result_table == 3'(t)) begin
+          match_next[e] = (huff_len[(t * ENTRIES + e) * 5 +: 5] == result_length)
+                        && (5'(e) < result_count);
+        end
+      end
     end
   end
 
@@ -623,9 +631,12 @@ module cdec_huffman (
 
   always_comb begin
     value_next = 16'd0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      value_next = value_next
-                 | ({16{select[e]}} & huff_value[(select_table * ENTRIES + e) * 16 +: 16]);
+    for (int t = 0; t < TABLES; t++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        value_next = value_next
+                   | ({16{select[e] && (select_table == 3'(t))}}
+                      & huff_value[(t * ENTRIES + e) * 16 +: 16]);
+      end
     end
   end
 
