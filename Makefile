@@ -384,9 +384,11 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/handoff.hash
 # ----------------------------------------------------------------------
 
 # Every stage again from the committed files, then the whole sign-off
-# run, one at a time on this machine. Two jobs keep a layout of this
-# size within the machine's memory.
-SIGNOFF_JOBS = 2
+# run, one at a time on this machine. The run writes its figures to
+# runs/signoff.csv, which is committed with its record. Four jobs fit
+# the machine's memory once the RTL reads without full-width shifters
+# (runs/runs.rst gives the peak).
+SIGNOFF_JOBS = 4
 
 signoff:
 	$(MAKE) clean-flow
@@ -394,7 +396,7 @@ signoff:
 	$(MAKE) signoff-run
 
 signoff-run:
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 
 clean-flow:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
