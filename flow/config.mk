@@ -32,11 +32,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Starting utilization of the specification, over cells and macros,
-# on a 1.4:1 landscape core (the aspect ratio is height over width).
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.7143
-export CORE_MARGIN       = 2
+# The outline frozen with the RTL (specification, section 7.2): the die
+# and core that 52% starting utilization on a 1.4:1 landscape core with
+# a 2 um margin gave the frozen synthesis, with the core snapped to the
+# rows. It stays fixed when a later RTL change moves the cell area.
+export DIE_AREA  = 0 0 280.828 201.738
+export CORE_AREA = 2.052 2.160 278.802 199.530
 
 # Rows stop 4.32 um from a macro's side edges, which gives the M4 pins
 # on its pin edge room to escape, and 1.08 um from its top and bottom.

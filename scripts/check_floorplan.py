@@ -16,6 +16,8 @@ from pathlib import Path
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.03
 UTILIZATION_TOLERANCE = 1.5
+# Starting utilization of the specification, in percent of the core.
+UTILIZATION_TARGET = 52.0
 SLVT_SHARE_MAX = 28.0
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_PIN_LAYER = "M9"
@@ -155,11 +157,11 @@ def main():
           f"outline {die_width:.1f} x {die_height:.1f} um, {ratio:.3f}:1 (target {ASPECT_RATIO}:1)")
 
     # Utilization
-    core_margin = float(settings.get("CORE_MARGIN", "0"))
-    core_area = (die_width - 2 * core_margin) * (die_height - 2 * core_margin)
+    core_box = [float(value) for value in settings["CORE_AREA"].split()]
+    core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     macro_area = sum(sizes[m[1]][0] * sizes[m[1]][1] for m in macros)
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in cells if c[1] in sizes)
-    target = float(settings["CORE_UTILIZATION"])
+    target = UTILIZATION_TARGET
     if options.netlist:
         instance = re.compile(r"^\s*([A-Za-z0-9_]+)\s+\\?\S+\s*\(")
         synth_area = 0.0
