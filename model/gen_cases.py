@@ -233,6 +233,41 @@ def full_tables(records, length=4):
     return tables
 
 
+# Code lengths by table position for two slices. At each position the
+# two lengths differ in each of bits 0 to 3 (they add up to 15), and each
+# list keeps to the Kraft inequality, so that a length bit held at either
+# value in any entry changes a decode.
+MIXED_LENGTHS = (
+    [2, 12, 8, 10, 2, 3, 7, 10, 4, 12, 5, 10, 2, 12, 6, 12],
+    [13, 3, 7, 5, 13, 12, 8, 5, 11, 3, 10, 5, 13, 3, 9, 3],
+)
+
+
+def mixed_tables(records, lengths, table_shift=1):
+    """Huffman tables of 16 entries with the lengths of one MIXED_LENGTHS
+    list, turned by table_shift positions for each table, and the values
+    that the records use first."""
+    tables = []
+    for index, entries in enumerate(build_huffman_tables(records)):
+        values = [value for value, _ in entries]
+        spare = (value for value in range(0x100, 0x10000) if value not in values)
+        while len(values) < MAX_HUFFMAN_ENTRIES:
+            values.append(next(spare))
+        turn = (index * table_shift) % MAX_HUFFMAN_ENTRIES
+        turned = lengths[turn:] + lengths[:turn]
+        tables.append(list(zip(values, turned)))
+    return tables
+
+
+def check_mixed_lengths(case):
+    first, second = MIXED_LENGTHS
+    for lengths in MIXED_LENGTHS:
+        if len(lengths) != MAX_HUFFMAN_ENTRIES or sum(2.0 ** -length for length in lengths) > 1.0:
+            fail(case, "huffman_mixed", "a length list breaks the Kraft inequality")
+    if any(a + b != 15 for a, b in zip(first, second)):
+        fail(case, "huffman_mixed", "the two length lists are not complementary")
+
+
 def arith_slices(case, count, records, symbols=20):
     """Consecutive slices with more than 16 arithmetic symbols, each in its
     own order. Symbol index 16 and rarely used symbols come in the second
@@ -309,6 +344,15 @@ def case_limits():
     # Sixteen codes of length 4 in every Huffman table
     records = case.records(6, read_lengths=[5, 9, 31, 33, 2, 17], detached=0.5)
     case.add_slice("huffman16", case.build(records, huffman=full_tables(records)))
+
+    # Sixteen codes of mixed lengths in every table, each list in two
+    # consecutive slices, so that both configuration copies hold both
+    check_mixed_lengths(case)
+    for lengths in MIXED_LENGTHS:
+        for copy in range(2):
+            records = case.records(6, read_lengths=[7, 12, 30, 3, 21, 40], detached=0.5)
+            case.add_slice("huffman_mixed%d_%d" % (lengths[0], copy),
+                           case.build(records, huffman=mixed_tables(records, lengths)))
     return case
 
 
