@@ -396,6 +396,21 @@ section 7.1 fixes the die at 280.828 x 201.738 um (56,654 um2, 1.39:1)
 with a core of 54,622 um2. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
+Changes after the freeze:
+
+- Commit 2c0212c, asked for by the sign-off run's rtl check (its RTL
+  reader was killed with exit -9): the table read-out of cdec_config
+  and cdec_huffman takes fixed slices and a select in place of
+  part-selects at a variable offset, which the reader expanded into
+  shifters over 5,376-bit vectors (27.3 GB; 2.5 GB after). The logic is
+  the same: the placed netlist of the frozen RTL is proved equal to the
+  changed RTL. Synthesis now gives 86,078 cells and 28,217 um2.
+
+The die and core stay those of the freeze: the flow takes them as fixed
+boxes (die 280.828 x 201.738 um, core 2.052 to 278.802 by 2.160 to
+199.530 um), so the starting utilization of the changed synthesis is
+51.7% by the synthesis's area (52.3% by the cells' LEF outlines).
+
 7.3 Regions
 -----------
 
