@@ -552,6 +552,10 @@ banks behind it.
 11 Constraints
 ==============
 
+The block is flat: it has one level and no partition with timing views
+of its own, so the flat timing of the whole layout, in each mode at
+each corner, is its sign-off timing.
+
 11.1 Clocks
 -----------
 
