@@ -60,10 +60,14 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     to M7 (``clock_trunk_layers.rst``)  slack,
                                         electrical,
                                         routing
+16  RTL read-out by fixed slices,       sign-off     +46.5  0    +11.4 0        0     36,332
+    frozen outline, clean rebuild and
+    whole sign-off
+    (``signoff_frozen.rst``)
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
-and run 8 at one; the others met it. The slacks of runs 13 to 15 are
+and run 8 at one; the others met it. The slacks of runs 13 to 16 are
 sign-off's, the worst of every mode and corner; the flow's own figures
-of runs 14 and 15 were +25.6 and +25.9 ps for setup and +8.1 and
-+8.8 ps for hold.
+of runs 14, 15 and 16 were +25.6, +25.9 and +41.1 ps for setup and
++8.1, +8.8 and +8.6 ps for hold.
