@@ -73,3 +73,8 @@ macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x128 = 2.0, fakeram_256x64 = 2.0 
 [[goal]]
 figure = "bench_record_cycles"
 max    = 236
+
+# Outline fixed at RTL freeze: 280.828 x 201.738 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 56654
