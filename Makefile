@@ -314,8 +314,13 @@ runs/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_clock.png &: $(LAYOUT_DIR)/fi
 # Checks
 # ----------------------------------------------------------------------
 
+# A chain list given on the command line takes the place of the
+# stitching report, so that a known fault can be planted.
+SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
+
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
+	  --chains $(SCAN_CHAIN_LIST)
 
 # Synthesis, floorplan, global placement and legalization, then the
 # layout checks and the early sign-off run on the placed DEF. Keep-outs
@@ -339,7 +344,7 @@ ci-flow: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 	cat $(CI_DIR)/*.failures | tee $(CI_DIR)/failures.txt
 	test ! -s $(CI_DIR)/failures.txt
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
-	  | tee $(CI_DIR)/floorplan.txt
+	  --chains $(SCAN_CHAIN_LIST) | tee $(CI_DIR)/floorplan.txt
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --early $< --out $(CI_DIR)/early
 
 # ----------------------------------------------------------------------

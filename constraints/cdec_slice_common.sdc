@@ -53,28 +53,25 @@ set_input_delay {*}$host_reference -min 0    [get_ports m_axis_tready]
 # ----------------------------------------------------------------------
 
 # The tester drives and strobes at 100 MHz and keeps 2000 ps of each
-# period on its own side of the pins. Chain 15 holds the clk_host
-# registers and chains 0 to 14 the clk_core ones.
+# period on its own side of the pins. Chain 15 starts with the clk_host
+# registers and ends, past its lockup latch, on clk_core ones, so only
+# scan_in[15] belongs to clk_host.
 set tester_budget 2000
 
 set core_scan_in  {}
-set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
-  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
 }
-set host_scan_in  [get_ports {scan_in[15]}]
-set host_scan_out [get_ports {scan_out[15]}]
+set host_scan_in [get_ports {scan_in[15]}]
+set scan_out_ports [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core_reference -max $tester_budget $core_scan_in
 set_input_delay  {*}$core_reference -min 0              $core_scan_in
-set_output_delay {*}$core_reference -max $tester_budget $core_scan_out
-set_output_delay {*}$core_reference -min 0              $core_scan_out
-
 set_input_delay  {*}$host_reference -max $tester_budget $host_scan_in
 set_input_delay  {*}$host_reference -min 0              $host_scan_in
-set_output_delay {*}$host_reference -max $tester_budget $host_scan_out
-set_output_delay {*}$host_reference -min 0              $host_scan_out
+
+set_output_delay {*}$core_reference -max $tester_budget $scan_out_ports
+set_output_delay {*}$core_reference -min 0              $scan_out_ports
 
 # ----------------------------------------------------------------------
 # Crossings between clk_core and clk_host

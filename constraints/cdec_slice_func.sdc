@@ -57,3 +57,21 @@ set_false_path -from [get_ports {scan_in[*]}]
 # The tester reads scan_out only in shift mode; here it carries the
 # last register of each chain, which nothing outside uses.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------
+# Scan lockup latch
+# ----------------------------------------------------------------------
+
+# The lockup latch of chain 15 is clocked by clk_host and feeds only the
+# scan input of a clk_core register, which no register selects while
+# scan_en is 0. The link keeps a bound of one clk_core period, and hold
+# is void. Shift mode times it across the latch with both clocks in
+# phase. The latch is added when the chains are stitched, so the
+# netlists before that have none.
+set lockup_latch [get_cells -quiet scan_lockup_latch]
+if {[llength $lockup_latch] > 0} {
+  # Bound of the unused link in functional mode
+  set_max_delay 1176 -ignore_clock_latency -from $lockup_latch
+  # Hold of the unused link, void in functional mode
+  set_false_path -hold -from $lockup_latch
+}

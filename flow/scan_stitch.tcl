@@ -2,18 +2,18 @@
 # scan_stitch.tcl: scan chains stitched by placement order
 # ----------------------------------------------------------------------
 
-# Runs after global placement. Each chain holds the scan flops of one
-# clock domain, so no chain needs a lockup latch: chain 15 takes the
-# clk_host flops and chains 0 to 14 the clk_core ones, as the shift
-# mode constraints assume. A chain runs along the placement in bands
-# and never ends on a synchronizer's first stage. SDFH has only QN, so
-# every chain inverts.
+# Runs after global placement. Chain 15 starts with the clk_host flops
+# and continues through a lockup latch into clk_core flops; chains 0 to
+# 14 hold clk_core flops only. Every chain gets the same share of the
+# scan flops, so all 16 are within one flop of the mean. A chain runs
+# along the placement in bands and never ends on a synchronizer's first
+# stage. SDFH has only QN, so a chain inverts when its flop count is odd.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set chain_count 16
-set host_chains {15}
+set mixed_chain 15
 set band_height 10.8
 
 # ----------------------------------------------------------------------
@@ -143,35 +143,53 @@ proc placement_order {insts dbu band_height} {
   lmap entry $sorted { lindex $entry 2 }
 }
 
-set chains [dict create]
-set core_chains {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  if {$index ni $host_chains} {
-    lappend core_chains $index
+# A chain must not end on a first stage: the last flop trades places
+# with the nearest earlier one that is none.
+proc move_first_stage_from_end {members first_stages} {
+  set last [expr {[llength $members] - 1}]
+  for {set j $last} {$j >= 0} {incr j -1} {
+    if {![dict exists $first_stages [[lindex $members $j] getName]]} break
   }
+  if {$j >= 0 && $j < $last} {
+    set tail [lindex $members $last]
+    lset members $last [lindex $members $j]
+    lset members $j $tail
+  }
+  return $members
 }
-foreach {port indices} [list clk_core $core_chains clk_host $host_chains] {
-  set ordered [placement_order [dict get $flops $port] $dbu $band_height]
-  set total [llength $ordered]
-  set count [llength $indices]
-  set start 0
-  for {set i 0} {$i < $count} {incr i} {
-    set end [expr {($i + 1) * $total / $count}]
-    set members [lrange $ordered $start [expr {$end - 1}]]
-    set start $end
-    # A chain must not end on a first stage: swap the last flop with
-    # the nearest earlier one that is none.
-    set last [expr {[llength $members] - 1}]
-    for {set j $last} {$j >= 0} {incr j -1} {
-      if {![dict exists $first_stages [[lindex $members $j] getName]]} break
-    }
-    if {$j >= 0 && $j < $last} {
-      set tail [lindex $members $last]
-      lset members $last [lindex $members $j]
-      lset members $j $tail
-    }
-    dict set chains [lindex $indices $i] $members
-  }
+
+set host_order [placement_order [dict get $flops clk_host] $dbu $band_height]
+set core_order [placement_order [dict get $flops clk_core] $dbu $band_height]
+set host_count [llength $host_order]
+set total [expr {$host_count + [llength $core_order]}]
+
+# Chain k takes flops floor(k * total / 16) up to the next chain's start.
+# The mixed chain takes the first clk_core flops of the placement order,
+# which lie in the south-west, near the clk_host root.
+set lengths_by_chain [dict create]
+for {set index 0} {$index < $chain_count} {incr index} {
+  dict set lengths_by_chain $index [expr {($index + 1) * $total / $chain_count - $index * $total / $chain_count}]
+}
+set mixed_core_count [expr {[dict get $lengths_by_chain $mixed_chain] - $host_count}]
+if {$mixed_core_count < 1} {
+  utl::error FLW 923 "the clk_host domain has $host_count scan flops, more than one chain of [dict get $lengths_by_chain $mixed_chain]"
+}
+
+set host_part [move_first_stage_from_end $host_order $first_stages]
+set mixed_core_part [lrange $core_order 0 [expr {$mixed_core_count - 1}]]
+set chains [dict create]
+dict set chains $mixed_chain [concat $host_part [move_first_stage_from_end $mixed_core_part $first_stages]]
+
+set start $mixed_core_count
+for {set index 0} {$index < $chain_count} {incr index} {
+  if {$index == $mixed_chain} continue
+  set end [expr {$start + [dict get $lengths_by_chain $index]}]
+  set members [lrange $core_order $start [expr {$end - 1}]]
+  dict set chains $index [move_first_stage_from_end $members $first_stages]
+  set start $end
+}
+if {$start != [llength $core_order]} {
+  utl::error FLW 924 "[expr {[llength $core_order] - $start}] clk_core scan flops left out of the chains"
 }
 
 # ----------------------------------------------------------------------
@@ -207,6 +225,25 @@ proc port_buffer {block master name input output bterm} {
   $buffer setDoNotTouch 1
 }
 
+# The lockup latch holds the last clk_host flop's value through the
+# high phase of clk_host, so the first clk_core flop after it takes the
+# value of the same shift cycle for any clock skew below half a period.
+# It takes the clock from the clk_host port, ahead of every clock gate,
+# and is placed on the flop that it feeds.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+
+proc lockup_latch {block master input flop} {
+  set latch [odb::dbInst_create $block $master scan_lockup_latch]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect [[$block findBTerm clk_host] getNet]
+  set output [odb::dbNet_create $block scan_lockup_out]
+  [$latch findITerm Q] connect $output
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 foreach index [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $index]
   if {[llength $members] == 0} {
@@ -217,11 +254,16 @@ foreach index [lsort -integer [dict keys $chains]] {
   set port [port_net $block "scan_in\[$index\]"]
   set net [odb::dbNet_create $block "scan_in_buffered_$index"]
   port_buffer $block $port_buffer_master "scan_in_buffer_$index" $port $net [$block findBTerm "scan_in\[$index\]"]
+  set position 0
   foreach inst $members {
+    if {$index == $mixed_chain && $position == $host_count} {
+      set net [lockup_latch $block $lockup_master $net $inst]
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
     set net [[$inst findITerm QN] getNet]
+    incr position
   }
 
   # Tail: the last flop drives scan_out through a buffer, in place of
@@ -251,9 +293,10 @@ foreach index [lsort -integer [dict keys $chains]] {
   }
 }
 
-# The port buffers join the supply nets like every other cell.
-add_global_connection -net VDD -inst_pattern {^scan_(in|out)_buffer_.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {^scan_(in|out)_buffer_.*} -pin_pattern {^VSS$} -ground
+# The port buffers and the latch join the supply nets like every other
+# cell.
+add_global_connection -net VDD -inst_pattern {^scan_(in|out)_buffer_.*|^scan_lockup_latch$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^scan_(in|out)_buffer_.*|^scan_lockup_latch$} -pin_pattern {^VSS$} -ground
 global_connect
 
 # ----------------------------------------------------------------------
@@ -266,12 +309,12 @@ foreach index [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $index]
   set length [llength $members]
   lappend lengths $length
-  set domain [expr {$index in $host_chains ? "clk_host" : "clk_core"}]
-  puts [format "  %2d  %-8s %6d  %s  %s" $index $domain $length \
+  set domain [expr {$index == $mixed_chain ? "clk_host+clk_core" : "clk_core"}]
+  puts [format "  %2d  %-17s %6d  %s  %s" $index $domain $length \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts [format "Scan chains: %d flops, %d to %d a chain, spread %.1f%% of the longest; %d synchronizer first stages" \
-  [tcl::mathop::+ {*}$lengths] $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] \
-  [dict size $first_stages]]
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+puts [format "Scan chains: %d flops, %d to %d a chain, mean %.1f; %d clk_host flops ahead of the lockup latch in chain %d; %d synchronizer first stages" \
+  [tcl::mathop::+ {*}$lengths] $shortest $longest $mean $host_count $mixed_chain [dict size $first_stages]]

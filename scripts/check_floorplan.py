@@ -19,6 +19,11 @@ UTILIZATION_TOLERANCE = 1.5
 # Starting utilization of the specification, in percent of the core.
 UTILIZATION_TARGET = 52.0
 SLVT_SHARE_MAX = 28.0
+# Scan chains: count, balance against the mean, and the one chain that
+# carries the clk_host flops ahead of its lockup latch.
+SCAN_CHAINS = 16
+SCAN_BALANCE_PCT = 10.0
+MIXED_CHAIN = 15
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_PIN_LAYER = "M9"
 
@@ -117,6 +122,15 @@ def footprint(component, sizes, dbu):
     return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
 
 
+def read_chains(path):
+    chains = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 3 and words[0].isdigit() and words[1].startswith("clk_"):
+            chains[int(words[0])] = (words[1], int(words[2]))
+    return chains
+
+
 def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
@@ -128,6 +142,7 @@ def main():
     parser.add_argument("--kit", required=True, help="the ASAP7 platform folder")
     parser.add_argument("--grade", required=True, help="the grade set-up's make settings")
     parser.add_argument("--netlist", help="the synthesized netlist, whose area sets the starting utilization")
+    parser.add_argument("--chains", required=True, help="the stitching report of the scan chains")
     options = parser.parse_args()
 
     settings = read_make_settings(options.config)
@@ -254,6 +269,28 @@ def main():
     share = 100.0 * scan / max(1, scan + plain + asynchronous)
     check(plain == 0 and scan > 0, f"scan flops {scan}, plain flops {plain}, asynchronous flops {asynchronous} "
           f"({share:.2f}% scan)")
+
+    # Scan chains
+    chains = read_chains(options.chains)
+    check(len(chains) == SCAN_CHAINS and sorted(chains) == list(range(SCAN_CHAINS)),
+          f"scan chains {len(chains)} (target {SCAN_CHAINS}, numbered 0 to {SCAN_CHAINS - 1})")
+    if chains:
+        mean = sum(length for _, length in chains.values()) / len(chains)
+        worst = max(chains, key=lambda index: abs(chains[index][1] - mean))
+        spread = 100.0 * abs(chains[worst][1] - mean) / mean
+        check(spread <= SCAN_BALANCE_PCT,
+              f"scan chain balance: {min(length for _, length in chains.values())} to "
+              f"{max(length for _, length in chains.values())} flops, mean {mean:.1f}, chain {worst} "
+              f"{spread:.1f}% off (at most {SCAN_BALANCE_PCT:.0f}%)")
+        check(sum(length for _, length in chains.values()) == scan,
+              f"scan flops in chains {sum(length for _, length in chains.values())} of {scan}")
+        domains = {index: domain for index, (domain, _) in chains.items()}
+        mixed = [index for index, domain in domains.items() if domain != "clk_core"]
+        check(mixed == [MIXED_CHAIN] and domains[MIXED_CHAIN] == "clk_host+clk_core",
+              f"chains with clk_host flops: {', '.join(f'{i} ({domains[i]})' for i in mixed) or 'none'} "
+              f"(target chain {MIXED_CHAIN}, clk_host then clk_core)")
+        lockups = sum(count for master, count in masters.items() if master.startswith(("DLL", "DHL")))
+        check(lockups == 1, f"lockup latches {lockups} (target 1)")
 
     # Threshold flavours
     logic = [c for c in cells if not c[1].startswith(("TAPCELL", "FILLER", "DECAP"))]

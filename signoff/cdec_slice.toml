@@ -79,6 +79,11 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lockup latch on clk_host between the clk_host and clk_core parts of scan chain 15"
+
+[[allow]]
 what   = "unread_input"
 names  = ["s_axis_tuser[1]", "s_axis_tuser[2]", "s_axis_tuser[3]"]
 reason = "reserved bits of the input stream, ignored by the interface specification"
