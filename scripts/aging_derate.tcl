@@ -67,7 +67,6 @@ proc driven_output {cell} {
 
 set register_clock  [clock_pin $register]
 set register_output [driven_output $register]
-set register_load   [lindex [get_pins -of_objects [get_nets -of_objects $register_output] -filter "direction == input"] 0]
 set macro_clock     [clock_pin $macro]
 set macro_output    [driven_output $macro]
 
@@ -76,6 +75,25 @@ set macro_output    [driven_output $macro]
 proc arc_delays {from to} {
   list [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}] \
        [expr {[get_property $to arrival_min_rise] - [get_property $from arrival_min_rise]}]
+}
+
+# A net of a picosecond or two shows its derate only to the rounding of
+# the arrivals, so the net arc is the longest register-to-load net among
+# the first 500 registers of clk_core.
+set net_delay_best -1.0
+foreach cell [lrange [all_registers -clock clk_core -edge_triggered] 0 499] {
+  if {[catch {driven_output $cell} output]} continue
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    # A load that the mode's case analysis leaves untimed has no arrival.
+    if {[catch {lindex [arc_delays $output $load] 0} late] || ![string is double -strict $late] || abs($late) > 1000.0} {
+      continue
+    }
+    if {$late > $net_delay_best} {
+      set net_delay_best $late
+      set register_output $output
+      set register_load   $load
+    }
+  }
 }
 
 set arcs [dict create \
@@ -101,7 +119,7 @@ set failures 0
 set report [open $report_file w]
 puts $report "Derates at the slow corner, $mode mode ($::env(SIGNOFF_ROLE), $::env(SIGNOFF_CORNER))"
 puts $report ""
-puts $report [format "%-9s %-56s %7s %7s %7s  %s" arc from late early "least" result]
+puts $report [format "%-9s %-56s %7s %7s %7s %9s  %s" arc from late early "least" "delay ps" result]
 
 set limits [dict create register $cell_late_min macro $macro_late_min net $net_late_min]
 dict for {name ends} $arcs {
@@ -117,8 +135,8 @@ dict for {name ends} $arcs {
   set least [dict get $limits $name]
   set result [expr {$late_ratio >= $least - 0.0005 ? "PASS" : "FAIL"}]
   if {$result eq "FAIL"} { incr failures }
-  puts $report [format "%-9s %-56s %7.3f %7.3f %7.3f  %s" \
-    $name [get_full_name [lindex $ends 0]] $late_ratio $early_ratio $least $result]
+  puts $report [format "%-9s %-56s %7.3f %7.3f %7.3f %9.1f  %s" \
+    $name [get_full_name [lindex $ends 0]] $late_ratio $early_ratio $least $plain_late $result]
 }
 
 puts $report ""
