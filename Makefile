@@ -142,7 +142,7 @@ FORCE:
 # ----------------------------------------------------------------------
 
 .PHONY: all grade synth floorplan global_place place cts grt route gds handoff \
-        signoff signoff-run ci-flow check-floorplan clean-flow clean-layout versions
+        signoff signoff-run own-checks ci-flow check-floorplan clean-flow clean-layout versions
 
 all: gds
 
@@ -398,7 +398,10 @@ SIGNOFF_JOBS = 4
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
-	$(MAKE) signoff-run
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
@@ -408,3 +411,17 @@ clean-flow:
 include ci.mk
 include tools/checks.mk
 include scripts/checks.mk
+# The project's own checks of the targets that sign-off does not
+# measure, on the final layout and netlist. Each one runs, and the
+# target fails if any of them fails.
+FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
+OWN_CHECKS_LOG = build/own_checks.log
+
+own-checks:
+	mkdir -p $(dir $(OWN_CHECKS_LOG))
+	for check in check-floorplan layout-targets "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" reset-x; do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || echo "own check failed: $$check"; \
+	done 2>&1 | tee $(OWN_CHECKS_LOG); \
+	! grep -q '^own check failed' $(OWN_CHECKS_LOG)
+
