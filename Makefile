@@ -351,38 +351,85 @@ ci-flow: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 # Hand-off views
 # ----------------------------------------------------------------------
 
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_SCRIPTS = flow/handoff_views.tcl flow/handoff_timing.tcl scripts/liberty_derates.py scripts/check_handoff.py
+FINAL_SPEF      = $(ORFS_RESULTS)/6_final.spef
+
 $(STAMP_DIR)/handoff.hash: $(LAYOUT_DIR)/final.gds FORCE
 	@test -f $(HANDOFF_DIR)/manifest.txt || rm -f $@
-	$(call write_stamp,$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds flow/handoff_views.tcl $(SDC_FILES),$(PNR))
+	$(call write_stamp,$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(HANDOFF_SCRIPTS) $(SDC_FILES),$(PNR))
 
-# Each corner's views come from a session of their own, with the
-# constraints stripped of their driving cells, since a timing model
-# would count the clock port's driver into every arc. The constraints
-# of each mode are written whole, with the port budgets against the
-# built tree.
-define handoff_session
-	SIGNOFF_ROLE=$(1) SIGNOFF_MODE=$(2) HANDOFF_CORNER=$(1) VIEWS="$(3)" SDC_FILE=$(4) \
-	  LIB_FILES="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" HANDOFF_DIR=$(HANDOFF_DIR) \
-	  KIT_DIR=$(KIT_DIR) DB_FILE=$(ORFS_RESULTS)/6_final.odb DESIGN_NAME=$(DESIGN_NAME) \
-	  $(PNR_COMMAND) flow/handoff_views.tcl > $(HANDOFF_DIR)/work/$(1)_$(2)_$(firstword $(3)).log 2>&1
+# Sessions on the final database with the flow's final extraction, one
+# for each corner and mode. A failing session shows the end of its log.
+HANDOFF_SESSION = DESIGN_NAME=$(DESIGN_NAME) DB_FILE=$(ORFS_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_SPEF) \
+  HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) NUM_THREADS=$(NUM_THREADS)
+corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+corner_role = $(if $(filter SS,$(1)),slow,fast)
+
+define run_session
+	$(1) $(PNR_COMMAND) $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+endef
+
+# Views of corner $(1) and mode $(2): $(3) names them, $(4) is the SDC.
+# The Liberty views read the constraints stripped of their driving
+# cells, since a timing model would count the clock port's driver into
+# every arc. The constraints of each mode are written whole, with the
+# port budgets against the built tree.
+define handoff_views
+	$(call run_session,$(HANDOFF_SESSION) SIGNOFF_ROLE=$(call corner_role,$(1)) SIGNOFF_CORNER=$(1) \
+	  SIGNOFF_MODE=$(2) VIEWS="$(3)" SDC_FILE=$(4) LIB_FILES="$(call corner_libs,$(1))",\
+	  flow/handoff_views.tcl,$(HANDOFF_WORK)/views_$(2)_$(1)_$(firstword $(3)).log)
+endef
+
+# Timing report of mode $(1) at corner $(2) for path delays $(3), from
+# the committed constraints as sign-off reads them.
+define handoff_timing
+	$(call run_session,$(HANDOFF_SESSION) SIGNOFF_ROLE=$(call corner_role,$(2)) SIGNOFF_CORNER=$(2) \
+	  SIGNOFF_MODE=$(1) CHECKS="$(3)" SDC_FILE=constraints/$(DESIGN_NAME)_$(1).sdc \
+	  LIB_FILES="$(call corner_libs,$(2))" REPORT_FILE=$(HANDOFF_DIR)/timing/$(1)_$(2).rpt,\
+	  flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(2).log)
 endef
 
 $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/handoff.hash
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/grade $(HANDOFF_DIR)/work/constraints $(HANDOFF_DIR)/work/build
+	mkdir -p $(HANDOFF_DIR)/grade $(HANDOFF_DIR)/timing $(HANDOFF_WORK)/constraints $(HANDOFF_WORK)/build
 	for file in $(SDC_FILES); do \
-	  grep -v '^set_driving_cell' $$file > $(HANDOFF_DIR)/work/constraints/$$(basename $$file); \
+	  grep -v '^set_driving_cell' $$file > $(HANDOFF_WORK)/constraints/$$(basename $$file); \
 	done
-	cp -r $(GRADE_DIR) $(HANDOFF_DIR)/work/build/grade
-	$(call handoff_session,slow,func,views abstract,$(HANDOFF_DIR)/work/constraints/$(notdir $(FUNC_SDC)))
-	$(call handoff_session,fast,func,views,$(HANDOFF_DIR)/work/constraints/$(notdir $(FUNC_SDC)))
-	$(call handoff_session,slow,func,constraints,$(FUNC_SDC))
-	$(call handoff_session,slow,shift,constraints,$(SHIFT_SDC))
+	cp -r $(GRADE_DIR) $(HANDOFF_WORK)/build/grade
+	$(call handoff_views,SS,func,liberty abstract,$(HANDOFF_WORK)/constraints/$(notdir $(FUNC_SDC)))
+	$(call handoff_views,FF,func,liberty,$(HANDOFF_WORK)/constraints/$(notdir $(FUNC_SDC)))
+	$(call handoff_views,SS,func,constraints,$(FUNC_SDC))
+	$(call handoff_views,SS,shift,constraints,$(SHIFT_SDC))
+	$(call handoff_timing,func,SS,max min)
+	$(call handoff_timing,func,FF,min)
+	$(call handoff_timing,shift,SS,max min)
+	$(call handoff_timing,shift,FF,min)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.spef
 	cp $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/grade.mk $(GRADE_DIR)/liberty_limits.txt scripts/grade_setup.py $(HANDOFF_DIR)/grade/
 	cp $(LAYOUT_DIR)/clock_layers.txt $(LAYOUT_DIR)/final_clocks.txt $(LAYOUT_DIR)/final_figures.txt $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && find . -path ./work -prune -o -type f -print | sort | xargs sha256sum > manifest.txt
+	python3 scripts/liberty_derates.py \
+	  $(foreach corner,SS FF,--pair $(corner) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
+	    $(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_underated.lib) > $(HANDOFF_DIR)/liberty_derates.txt
+	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --def $(LAYOUT_DIR)/final.def \
+	  --constraints constraints --corner-lib SS $(firstword $(SLOW_CELL_LIBS)) \
+	  --corner-lib FF $(firstword $(FAST_CELL_LIBS)) | tee $(HANDOFF_DIR)/view_check.txt
+	cd $(HANDOFF_DIR) && { \
+	  echo "# $(DESIGN_NAME) hand-off views, sha256 of each file"; \
+	  if commit=$$(git -C $(CURDIR) rev-parse HEAD 2>/dev/null); then \
+	    changes=$$(git -C $(CURDIR) status --porcelain | wc -l); \
+	    echo "# commit $$commit"; \
+	    if [ $$changes -eq 0 ]; then echo "# tree clean"; \
+	    else echo "# tree dirty: $$changes paths changed or untracked"; fi; \
+	  else \
+	    echo "# commit unknown: not a git checkout"; \
+	  fi; \
+	  find . -path ./work -prune -o -type f -print | sort | xargs sha256sum; \
+	} > work/manifest.txt
+	mv $(HANDOFF_WORK)/manifest.txt $@
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -406,11 +453,6 @@ signoff:
 signoff-run:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
 
-clean-flow:
-	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
-include ci.mk
-include tools/checks.mk
-include scripts/checks.mk
 # The project's own checks of the targets that sign-off does not
 # measure, on the final layout and netlist. Each one runs, and the
 # target fails if any of them fails.
@@ -425,3 +467,8 @@ own-checks:
 	done 2>&1 | tee $(OWN_CHECKS_LOG); \
 	! grep -q '^own check failed' $(OWN_CHECKS_LOG)
 
+clean-flow:
+	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
+include ci.mk
+include tools/checks.mk
+include scripts/checks.mk

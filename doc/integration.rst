@@ -10,76 +10,233 @@ cdec_slice integration notes
 ==========
 
 cdec_slice is one CRAM slice decoder of the decompression ASIC, and the
-chip holds eight of them. It is a hard ASAP7 block with its 11 SRAM
-macros inside. It takes compressed slices from the LPDDR5 memory
-controller on clk_core and sends decoded records to the host DMA on
-clk_host. Behaviour at the ports is specified in the cdec_slice
-interface datasheet, and the implementation in the cdec_slice
-specification.
+chip holds eight of them. It is a hard ASAP7 block of 280.828 x 201.738
+um with its 11 SRAM macros inside. It takes compressed slices from the
+LPDDR5 memory controller on clk_core (850 MHz) and sends decoded records
+to the host DMA on clk_host (500 MHz). Behaviour at the ports is
+specified in the cdec_slice interface datasheet, and the implementation
+in the cdec_slice specification.
 
-2 Ports and clocks
-==================
+The block is not signed off. The whole sign-off run of the build that
+these notes describe ended SIGNOFF OPEN, with the mutation score and the
+balance of the scan chains still listed as open items, and section 9
+gives the other limits of this hand-off.
 
-The block has the port groups of the following table and no other ports.
-Status and errors travel in the output stream.
+1.1 Sources of the figures
+--------------------------
 
-======  ==========================================  ====  =============  ===================
-Group   Ports                                       Pins  Clock          Edge
-======  ==========================================  ====  =============  ===================
-s_axis  s_axis_tdata, tkeep, tuser, tlast, tvalid,  295   clk_core       west, middle
-        tready
-m_axis  m_axis_tdata, tkeep, tuser, tlast, tvalid,  299   clk_host       east, southern part
-        tready
-clocks  clk_core, clk_host                          2     -              south, west end
-resets  rst_core_n, rst_host_n                      2     asynchronous   south, west end
-test    scan_en, test_mode, scan_in[15:0],          34    chain's clock  south
-        scan_out[15:0]
-======  ==========================================  ====  =============  ===================
+Every figure in these notes comes from one of the runs in the following
+table. Each table below names its run and the file that holds its
+figures, so that a new build refreshes the table from the same file.
 
-clk_core is the memory controller's fabric clock divided by eight (850
-MHz). The chip delivers this divided clock to clk_core, and the memory
-controller launches and captures s_axis on it, because the input stream
-crosses no clock domain. clk_host (500 MHz) is asynchronous to clk_core,
-and the block crosses between them inside, through its output FIFO.
+=====  ============================================  ==========================
+Run    Command and build                             Files
+=====  ============================================  ==========================
+H      ``make handoff`` on the routed build of        ``build/handoff/``
+       commit 324d04b
+S      ``signoff run signoff/cdec_slice.toml -j 4     ``build/signoff_full/``
+       --record`` on the same build (verdict          ``report.json``
+       SIGNOFF OPEN)
+=====  ============================================  ==========================
 
-Each stream port is registered at the boundary. Paths outside the block
-may take 530 ps on s_axis and 1.0 ns on m_axis, counted from the mean
-arrival of the block's clock at its port registers (cdec_slice
-specification, section 11.2). The block was timed with each input driven
-by a BUFx4_ASAP7_75t_L and each output loaded with 10 fF. The chip must
-drive each input at least as strongly and load each output with no more
-than 10 fF, or time those ports again.
+Figures marked "estimate" rest on the typical-only Liberty views of the
+SRAM macros, which carry no corner data.
 
-s_axis_tready is high at most every other cycle while a slice packet is
-stored (16 bytes a cycle), which is far above one slice's share of the
-memory controller's bandwidth.
+2 Pins and ports
+================
 
-3 Resets
+2.1 Pin map
+-----------
+
+Every signal pin lies on the west, south or east edge, and the north
+edge has none. The following table gives the pins by edge (run H,
+``view_check.txt``, section "Pins by edge", taken from the LEF view).
+Positions are pin centres from the lower-left corner of the block, in y
+on the west and east edges and in x on the south edge. Each pin is a
+0.024 x 0.084 um shape at the block edge.
+
+=====  =============  ====  =====  =====================
+Edge   Port group     Pins  Layer  Position (um)
+=====  =============  ====  =====  =====================
+west   s_axis_tdata   256   M4     72.588 to 97.068
+west   s_axis_tkeep   32    M4     97.164 to 100.140
+west   s_axis_tlast   1     M4     100.236
+west   s_axis_tready  1     M4     100.332
+west   s_axis_tuser   4     M4     100.428 (bit 0), 128.844
+                                   to 129.036 (bits 3 to 1)
+west   s_axis_tvalid  1     M4     100.524
+south  rst_host_n     1     M5     5.676
+south  clk_core       1     M5     5.772
+south  rst_core_n     1     M5     5.868
+south  clk_host       1     M5     5.964
+south  scan_in        16    M5     8.076 to 75.564
+south  scan_en        1     M5     20.652
+south  scan_out       16    M5     59.244 to 66.732
+south  test_mode      1     M5     75.948
+east   m_axis_tdata   256   M4     4.044 to 28.524
+east   m_axis_tkeep   32    M4     28.620 to 31.596
+east   m_axis_tlast   1     M4     31.692
+east   m_axis_tready  1     M4     31.788
+east   m_axis_tuser   8     M4     31.884 to 32.556
+east   m_axis_tvalid  1     M4     32.652
+=====  =============  ====  =====  =====================
+
+Bits within a bus are not in index order along the edge. The LEF view
+gives the exact place of each pin.
+
+2.2 Port budgets
+----------------
+
+Each stream port is registered at the boundary. The following table
+gives the time that the block's constraints leave outside the block,
+counted from the mean clock arrival at the block's registers (cdec_slice
+specification, section 11.2).
+
+=============================  =====  ========  ==================
+Ports                          Mode   Clock     Outside, max / min
+=============================  =====  ========  ==================
+s_axis_* inputs                func   clk_core  530 / 0 ps
+s_axis_tready                  func   clk_core  530 / 0 ps
+m_axis_* outputs               func   clk_host  1,000 / 0 ps
+m_axis_tready                  func   clk_host  1,000 / 0 ps
+scan_in[14:0]                  shift  clk_core  2,000 / 0 ps
+scan_in[15]                    shift  clk_host  2,000 / 0 ps
+scan_out[15:0]                 shift  clk_core  2,000 / 0 ps
+=============================  =====  ========  ==================
+
+The mean clock arrival that the budgets count from is given in the
+following table (run S, ``report.json``, figures
+``clock_arrival_CLOCK_func_CORNER_ns``). The registers on the port paths
+lie within 6.03 ps of that mean at every corner (run S, figure
+``port_skew_ns``).
+
+========  ========  ========  ========
+Clock     SS        TT        FF
+========  ========  ========  ========
+clk_core  284.2 ps  215.9 ps  183.3 ps
+clk_host  211.0 ps  159.6 ps  134.9 ps
+========  ========  ========  ========
+
+2.3 Electrical assumptions
+--------------------------
+
+The block was timed with the assumptions of the following table, which
+come from the constraints and, for the supply, from the Liberty
+conditions in section 1 of each timing report of run H. A chip that
+drives a pin more weakly, or loads it more, must time that port again.
+
+======================  =================================================
+Item                    Assumption
+======================  =================================================
+input driver            BUFx4_ASAP7_75t_L on every input, clocks and
+                        resets included
+load                    10 fF on every output and every input
+transition, data        at most 75 ps at every pin (long-life grade)
+transition, clock       at most 60 ps on every clock net, the clock pins
+                        included (long-life grade)
+supply                  0.63 V at SS, 0.77 V at FF
+======================  =================================================
+
+The pin capacitance of each port group is given in the following table
+(run H, ``view_check.txt``, section "Port capacitance", read from
+``cdec_slice_SS.lib``).
+
+=============  =========  ====  ===============
+Port group     Direction  Pins  Capacitance, fF
+=============  =========  ====  ===============
+clk_core       input      1     2.837
+clk_host       input      1     2.758
+rst_core_n     input      1     3.223
+rst_host_n     input      1     0.921
+s_axis_tdata   input      256   0.771 to 5.482
+s_axis_tkeep   input      32    0.790 to 5.260
+s_axis_tlast   input      1     1.221
+s_axis_tuser   input      4     0.009 to 0.980
+s_axis_tvalid  input      1     4.673
+m_axis_tready  input      1     1.505
+scan_en        input      1     0.777
+test_mode      input      1     3.391
+scan_in        input      16    0.746 to 0.915
+s_axis_tready  output     1     0.434
+m_axis_tdata   output     256   0.222 to 3.871
+m_axis_tkeep   output     32    0.560 to 2.684
+m_axis_tlast   output     1     4.209
+m_axis_tuser   output     8     0.342 to 2.155
+m_axis_tvalid  output     1     1.912
+scan_out       output     16    0.178 to 0.386
+=============  =========  ====  ===============
+
+3 Clocks
+========
+
+clk_core is the memory controller's fabric clock divided by eight. The
+chip delivers this divided clock to clk_core, and the memory controller
+launches and captures s_axis on it, because the input stream crosses no
+clock domain. clk_host is asynchronous to clk_core, and the block
+crosses between them inside, through its output FIFO. Both clock pins
+sit at the west end of the south edge, next to the card's clock
+generator.
+
+Each domain has one tree from its pin to every register and SRAM clock
+pin. The chip balances the clocks of the memory controller and of the
+host DMA against the insertion delay of the following table (run H,
+``timing/func_SS.rpt`` and ``timing/func_FF.rpt``, section 6). The shift
+reports give the same figures. Latency is that of the rising edge from
+the clock pin. "Derated" applies the grade's derates of the corner, and
+"nominal" none. The specification allows 350 ps of insertion and 80 ps
+of skew in each domain.
+
+========  ======  ========  ======  =========  =========  =========  =========
+Clock     Corner  Derates   Sinks   Early min  Late min   Late mean  Late max
+========  ======  ========  ======  =========  =========  =========  =========
+clk_core  SS      derated   26,710  238.9 ps   292.7 ps   309.8 ps   320.1 ps
+clk_core  SS      nominal   26,710  251.5 ps   267.6 ps   282.5 ps   291.8 ps
+clk_core  FF      derated   26,710  159.7 ps   183.5 ps   193.9 ps   203.6 ps
+clk_core  FF      nominal   26,710  168.1 ps   174.8 ps   184.7 ps   193.9 ps
+clk_host  SS      derated   398     186.5 ps   224.0 ps   227.1 ps   230.3 ps
+clk_host  SS      nominal   398     196.3 ps   204.4 ps   207.2 ps   210.3 ps
+clk_host  FF      derated   398     118.7 ps   134.9 ps   141.5 ps   146.5 ps
+clk_host  FF      nominal   398     124.9 ps   128.5 ps   134.7 ps   139.5 ps
+========  ======  ========  ======  =========  =========  =========  =========
+
+The clk_core sinks include the clock pins of the 11 SRAMs. The Liberty
+views carry the latency of each tree as clock tree path arcs on the
+clock pins.
+
+4 Resets
 ========
 
 Both resets are asynchronous, active low and synchronized inside the
-block. At power-up both resets are asserted together for at least 16
-clk_host cycles (32 ns) with both clocks running. The clocks must run
-because all flip-flops except the reset synchronizers are reset on a
-clock edge. The resets may be released in either order. Either reset may
-also be asserted alone, at any time, for the same minimum length.
+block, each in its own domain and, through a second synchronizer, in
+the other domain. All flip-flops except the reset synchronizers are
+reset on a clock edge, so both clocks must run while a reset is
+asserted. The minimum lengths of the following table hold for each
+reset alone and for both together (cdec_slice interface datasheet,
+section 3.1, derived in the cdec_slice specification, section 2.2).
 
-After release s_axis_tready can rise in the first clk_core cycle, and
-m_axis_tvalid stays low in the first clk_host cycle. In test_mode the
-reset ports drive the block's resets directly.
+==========  ===========================  =======================================
+Reset       Minimum length               Covers
+==========  ===========================  =======================================
+rst_core_n  16 clk_host cycles (32 ns,   synchronizers, gated banks, the reset
+            27.2 clk_core cycles)        handshake into clk_host and the FIFO
+                                         clear (27.8 ns)
+rst_host_n  16 clk_host cycles (32 ns)   synchronizers, gated banks, the reset
+                                         handshake into clk_core and the FIFO
+                                         clear (29.4 ns)
+==========  ===========================  =======================================
 
-4 What the host sees
-====================
+At power-up both resets are asserted together for at least this length
+with both clocks running, and they may be released in either order.
+Either reset may also be asserted alone, at any time, for the same
+minimum length. No port accepts a transfer while the logic behind it is
+in reset. s_axis_tready is low from the first clk_core edge after
+rst_core_n falls until release, and m_axis_tvalid is low from the first
+clk_host edge after rst_host_n falls. After release s_axis_tready can
+rise in the first clk_core cycle, and m_axis_tvalid stays low in the
+first clk_host cycle.
 
-For each slice, in input order, the host receives the slice's record
-packets or one raw packet, then one status beat whose code gives the
-outcome. m_axis_tuser tells the kinds of beat apart (cdec_slice
-interface datasheet, section 5). The host may hold m_axis_tready low for
-as long as it needs, and the block then stops taking input once its
-buffers are full.
-
-The resets change the output as in the following table, which the
-interface datasheet (section 3.1) states in full.
+Each reset has the effect on the output of the following table, which
+the interface datasheet (section 3.1) states in full.
 
 ================  ========================================================
 Reset             Output
@@ -87,107 +244,330 @@ Reset             Output
 rst_core_n alone  A beat that is already presented stays until it is
                   accepted. An unfinished record packet then ends with an
                   abort beat, and an open slice with a CORE_RESET status
-                  beat. Slice numbers restart at 0.
+                  beat. Slice numbers restart at 0. Beats presented within
+                  six clk_host cycles of the assertion may still transfer
+                  before the abort beat.
 rst_host_n alone  m_axis_tvalid is low during the reset and in the first
                   cycle after it. One HOST_RESET status beat then follows
                   for each open slice, oldest first, and the next slice
-                  starts at its first record.
-both              No abort or status beat is sent, and the output
-                  restarts with slice number 0.
+                  starts at its first record. The input side sees the
+                  FIFO full for as long as it sees the host reset.
+both              Everything returns to its reset value. No abort or
+                  status beat is sent, and the output restarts with slice
+                  number 0.
 ================  ========================================================
 
-5 Physical view
-===============
+The reset ports are bounded to the clear pins of their synchronizers by
+one clk_core period (1,176 ps), without a hold check, since assertion
+is asynchronous and release is resynchronized. In test_mode the reset
+ports drive the block's resets directly.
 
-The outline is a 1.4:1 landscape rectangle, fixed at RTL freeze from the
-synthesized area (cdec_slice specification, section 7.1). The clock and
-reset pins sit together at the west end of the south edge, next to the
-card's clock generator. Pins on the west and east edges are on M4, and
-pins on the south edge on M5, the kit's horizontal and vertical pin
-layers.
+5 Test
+======
 
-The block uses all layers up to M9, as the following table shows, so
-chip signals route around it.
+5.1 Modes
+---------
 
-======  ========================================  ============
-Layer   Use inside the block                      For the chip
-======  ========================================  ============
-M1-M4   cells, macro pins and local routing       blocked
-M5-M7   signals, clock trunks and power straps    blocked
-M8      power mesh                                blocked
-M9      power mesh, with the VDD and VSS pins     supply pins
-Pad     not used                                  free
-======  ========================================  ============
+The block is timed in the two modes of the following table. scan_en and
+test_mode stay constant within a mode.
+
+=====  =======  =========  ===========  ===========  =========================
+Mode   scan_en  test_mode  rst_core_n   rst_host_n   Clocks
+=====  =======  =========  ===========  ===========  =========================
+func   0        0          functional   functional   850 MHz and 500 MHz
+shift  1        1          held at 1    held at 1    both 100 MHz, rising
+                                                     edges together
+=====  =======  =========  ===========  ===========  =========================
+
+In shift mode every scan flip-flop takes its scan input, test_mode
+bypasses the reset synchronizers, and scan_en or test_mode opens every
+clock gate. The shift constraints time clk_core and clk_host in phase,
+so the tester drives both from one 100 MHz source. The tester budget of
+each scan port is given in section 2.2.
+
+5.2 Scan chains
+---------------
+
+The block has 16 chains, chain k running from scan_in[k] to
+scan_out[k]. Every flip-flop except the two of each reset synchronizer
+is a scan flip-flop. Chains 0 to 14 hold clk_core flip-flops only.
+Chain 15 holds the 394 clk_host flip-flops first, then a lockup latch
+(scan_lockup_latch, a DLLx1), then clk_core flip-flops. Every chain is
+within 10% of the mean length, which is about 1,694 flip-flops. Each
+scan port has a buffer at its pin.
+
+The lockup latch is clocked from the clk_host pin, ahead of every clock
+gate, and is transparent while clk_host is low. It holds the last
+clk_host bit through the high phase of clk_host, so the first clk_core
+flip-flop after it takes the bit of the same shift cycle whichever
+clock edge arrives first, for skew between the two trees below half a
+shift period. It is placed next to that clk_core flip-flop.
+
+Each scan flip-flop (SDFH) drives the next stage from its inverted
+output QN, and the latch does not invert. A chain therefore returns its
+pattern inverted at scan_out[k] when its flip-flop count is odd, and
+unchanged when it is even. A chain of n flip-flops shows the bit loaded
+at scan_in[k] after n shift cycles.
+
+The following table gives each chain's length, its first flip-flop
+(head, next to scan_in) and its last (tail, next to scan_out), from the
+stitching report (section "Scan chains (domain, length, head, tail)" of
+``build/place/scan_chains.txt``). Lengths count flip-flops only, not the
+lockup latch.
+
+=====  =======================  ======  ===============================================================  ================================================================  =======
+Chain  Domain                   Length  Head                                                             Tail                                                              Inverts
+=====  =======================  ======  ===============================================================  ================================================================  =======
+0      clk_core                 1,693   u_out_fifo.g_entry[7].entry_data[144]$_SDFF_PP0_                 u_out_fifo.g_entry[1].entry_data[194]$_SDFF_PP0_                  yes
+1      clk_core                 1,693   u_out_fifo.g_entry[5].entry_data[193]$_SDFF_PP0_                 u_config.g_copy[1].g_table[1].g_entry[10].entry_q[8]$_SDFF_PP0_   yes
+2      clk_core                 1,693   u_config.g_copy[1].g_table[1].g_entry[11].entry_q[8]$_SDFF_PP0_  u_out_fifo.g_entry[3].entry_data[85]$_SDFF_PP0_                   yes
+3      clk_core                 1,693   u_out_fifo.g_entry[5].entry_data[91]$_SDFF_PP0_                  u_assembler.out_tdata[122]$_SDFFE_PP0P_                           yes
+4      clk_core                 1,693   u_out_fifo.g_entry[2].entry_data[182]$_SDFF_PP0_                 u_config.g_copy[0].g_table[2].g_entry[13].entry_q[12]$_SDFF_PP0_  yes
+5      clk_core                 1,693   u_config.g_copy[1].g_table[3].g_entry[1].entry_q[13]$_SDFF_PP0_  g_lane[1].u_series_buf.queue_bytes[1][1]$_SDFFE_PP0P_             yes
+6      clk_core                 1,693   g_lane[1].u_series_buf.queue_data[0][4]$_SDFFE_PP0P_             u_config.g_copy[0].g_table[4].g_entry[7].entry_q[1]$_SDFF_PP0_    yes
+7      clk_core                 1,693   u_config.g_copy[1].g_table[4].g_entry[7].entry_q[1]$_SDFF_PP0_   u_config.g_copy[0].g_symbol[43].symbol_q[2]$_SDFF_PP0_            yes
+8      clk_core                 1,693   u_config.g_copy[0].g_symbol[42].symbol_q[0]$_SDFF_PP0_           u_config.g_copy[0].g_table[1].g_entry[5].entry_q[1]$_SDFF_PP0_    yes
+9      clk_core                 1,693   u_config.g_copy[0].g_table[1].g_entry[5].entry_q[0]$_SDFF_PP0_   g_lane[1].u_rans_lane.row_mask[48]$_SDFF_PP0_                     yes
+10     clk_core                 1,693   g_lane[1].u_rans_lane.row_mask[45]$_SDFF_PP0_                    g_lane[1].u_series_buf.last_count[0][3][3]$_SDFFE_PP0P_           yes
+11     clk_core                 1,693   g_lane[1].u_series_buf.written[1][3][2]$_SDFFE_PP0P_             u_out_fifo.g_entry[0].entry_data[141]$_SDFF_PP0_                  yes
+12     clk_core                 1,693   u_out_fifo.g_entry[2].entry_data[141]$_SDFF_PP0_                 g_lane[1].u_rans_lane.stage0[15]$_SDFF_PP0_                       yes
+13     clk_core                 1,693   g_lane[1].u_rans_lane.stage0[14]$_SDFF_PP0_                      g_lane[1].u_rans_lane.stage0[85]$_SDFF_PP0_                       yes
+14     clk_core                 1,693   g_lane[1].u_rans_lane.order_low[189]$_SDFF_PP0_                  g_lane[1].u_rans_lane.row_valid[25]$_SDFFE_PP0P_                  yes
+15     clk_host, then clk_core  1,694   u_out_port.slice_counter[9]$_SDFFE_PP0P_                         u_out_fifo.g_entry[6].entry_data[144]$_SDFF_PP0_                  no
+=====  =======================  ======  ===============================================================  ================================================================  =======
+
+Only shift is timed for test. A capture cycle (scan_en at 0 with
+test_mode at 1) has no constraints of its own, so capture at speed is
+not covered by this hand-off.
 
 6 Power
 =======
 
-The supply pins are VDD and VSS, as vertical straps on M9. The chip's
-grid must connect to each strap, either on M9 in line with it or from
-the layer above.
+The supply pins are VDD and VSS, as vertical straps on M9. The following
+table gives them (run H, ``view_check.txt``, section "Supply pins", taken
+from the LEF view).
 
-The chip allows a static IR drop of 2% per rail (14 mV of 0.7 V) from
-its bumps to each cell. The block's drop, measured from its M9 pins,
-adds to the drop of the chip's grid. The block keeps 1% (7 mV) per rail
-as its share. The chip's grid from its bumps to the block's pins must
-therefore stay within the other 7 mV. The block's drop is computed at
-the power of its workload run (cdec_slice specification, section 8.2),
-and its figure is kept in the run records.
+=====  ======  =====  =========  =========  ========================
+Pin    Straps  Layer  Width      Pitch      First strap centre, x
+=====  ======  =====  =========  =========  ========================
+VDD    13      M9     1.6 um     21.6 um    6.652 um
+VSS    13      M9     1.6 um     21.6 um    4.052 um
+=====  ======  =====  =========  =========  ========================
+
+Each strap runs from y = 2.151 um to 199.539 um. Inside the block the
+grid has M1 rails, M5 and M6 straps, M7 straps and an M8 and M9 mesh,
+and signals use M1 to M7 only. The chip's grid must connect to every
+strap, either on M9 in line with it or by vias from the layer above.
+
+The following table gives the power on the workload run of the
+testbench at TT (0.7 V) and the static IR drop (run S,
+``report.json``, checks ``power`` and ``ir``). The SRAM power is the
+figure that their views and the specification state, and the activity
+comes from a simulation without cell delays, so glitch power is left
+out.
+
+=============================  ====================================================
+Figure                         Value
+=============================  ====================================================
+total power, workload at TT    74.1 mW (estimate)
+of it in the SRAMs             55.3 mW (estimate)
+clock network                  7.9 mW
+sequential cells               6.6 mW
+combinational cells            4.2 mW
+leakage                        1.6 mW
+workload                       29,600 ns, 2,193 nJ (estimate)
+static IR drop, VDD            0.79%, 5.54 mV (estimate)
+static IR drop, VSS            0.66%, 4.63 mV (estimate)
+=============================  ====================================================
+
+The drop is measured from the M9 straps, each rail held ideal at its 13
+straps. The chip allows 2% per rail (14 mV of 0.7 V) from its bumps to
+each cell. The block keeps 1% (7 mV) per rail as its share, so the
+chip's grid from its bumps to the block's straps must stay within the
+other 7 mV.
 
 7 Timing at the chip
 ====================
 
+7.1 Timing of the block
+-----------------------
+
 The chip must time the block at the long-life grade of the cdec_slice
 specification (section 9), which adds ten years of aging at the slow
-corner and tightens the transition limits. The grade set-up scripts are
-part of the hand-off, and each corner's timing session reads them after
-its clocks.
+corner and tightens the transition limits. The grade's derates are
+given in the following table.
+
+=========  =========  ==========  ==========  ==========  ==========
+Corner     Cell late  Cell early  SRAM late   SRAM early  Net
+=========  =========  ==========  ==========  ==========  ==========
+SS         1.11       0.95        1.16        0.90        1.05, 0.95
+FF         1.05       0.95        1.10        0.90        1.05, 0.95
+=========  =========  ==========  ==========  ==========  ==========
+
+Each timing report reads them through the constraints and writes back
+the derates in force, measured on a register, a clock buffer, an SRAM
+and a net. The following table gives the worst slack of each report by
+path group (run H, ``timing/MODE_CORNER.rpt``, section 5). No path
+group has a violating endpoint, so every TNS is 0.
+
+=====  ======  =====  ==========  ==========  ==========  ============
+Mode   Corner  Check  clk_core    clk_host    path delay  asynchronous
+=====  ======  =====  ==========  ==========  ==========  ============
+func   SS      setup  +41.1 ps    +356.9 ps   +82.3 ps    +988.9 ps
+func   SS      hold   +23.7 ps    +45.7 ps    no path     no path
+func   FF      hold   +11.3 ps    +14.8 ps    no path     no path
+shift  SS      setup  +7,297.0    +7,402.7    +442.7 ps   no path
+                      ps          ps
+shift  SS      hold   +23.7 ps    +45.7 ps    no path     no path
+shift  FF      hold   +11.3 ps    +14.8 ps    no path     no path
+=====  ======  =====  ==========  ==========  ==========  ============
+
+The "path delay" group holds the crossings and reset ports under their
+one-period bounds. Paths that start or end at an SRAM are estimates.
+Their worst slack is given in the following table (run H, the same
+reports, section 5), and none of them is the worst of its group.
+
+=====  ======  =====  =============  ================
+Mode   Corner  Check  Into an SRAM   Out of an SRAM
+=====  ======  =====  =============  ================
+func   SS      setup  +156.9 ps      +209.3 ps
+func   SS      hold   +92.2 ps       +141.7 ps
+func   FF      hold   +13.3 ps       +172.4 ps
+=====  ======  =====  =============  ================
+
+These reports time the flow's own final extraction. The sign-off run
+extracts the layout again and gave +46.5 ps for setup (func, SS) and
++11.4 ps for hold (FF, both modes) (run S, figures ``setup_slack_ns``
+and ``hold_slack_ns``).
+
+7.2 Timing views
+----------------
 
 Chip sign-off times the block flat, from its netlist and SPEF under the
-grade set-up, in the same way as the chip's cells. The Liberty views
-serve for implementation. Each is written in a separate session for its
-corner, with the grade in place and without an input driver, so the chip
-gives the block's cell no further derate and times its drivers once.
-Figures that pass through the SRAMs rest on their typical-only views and
-are estimates.
+grade set-up, in the same way as the chip's cells. The mode SDC views
+carry no derates, so each corner's session reads ``grade/grade.tcl``
+after them, with SIGNOFF_ROLE set to slow or fast.
 
-Inside the block each clock tree inserts at most 350 ps, with at most 80
-ps of skew. The Liberty views carry this latency to the port registers,
-and the chip balances the clocks of the memory controller and the host
-DMA against it. Each clock must reach its pin with a transition of at
-most 60 ps.
+The Liberty views serve for implementation. Each is written by
+write_timing_model in a session of its own corner, with the grade's
+derates in force and without an input driver. The model writer applies
+the derates to the checks that it writes and not to its delay arcs, as
+a model written in the same session without the derates shows. The
+following table gives that comparison (run H, ``liberty_derates.txt``),
+where "shift" is the median change of a table value.
 
-8 Scan
-======
+==========================  ==========================  =========================
+Arc kind                    SS view                     FF view
+==========================  ==========================  =========================
+setup at inputs             derated, shift +28 to +30   derated, shift +12 ps
+                            ps
+hold at inputs              derated, shift +32 ps       derated, shift +12 ps
+minimum period              derated, +132 ps (1.118     derated, +35 ps (1.057
+                            times)                      times)
+minimum pulse width         derated, shift +33 to +34   derated, shift +15 ps
+                            ps
+clock to output, late and   unchanged (0 of 36,587      unchanged (0 of 37,624
+early                       values)                     values)
+clock tree path             unchanged                   unchanged
+==========================  ==========================  =========================
 
-The block has 16 scan chains, from scan_in[k] to scan_out[k]. Each chain
-lies in one clock domain and shifts on that domain's clock at 100 MHz,
-with scan_en and test_mode at 1. Each stage inverts, and a chain of odd
-length returns its pattern inverted. The tester budget is 2.0 ns in and
-out. In functional mode scan_en and test_mode are held at 0. The chain
-order and lengths are those of the hand-off netlist.
+The SS view therefore carries the aging derate in its input checks, its
+minimum period and its pulse width, but not in its clock-to-output
+delays or its clock tree latency. At the chip, time the view under the
+chip's own grade set-up for the corner. Its -cell_delay derates then
+apply once to the view's delay arcs, and since the grade sets no
+-cell_check derate, the checks, which already hold the block's derates,
+are not derated again.
 
-9 Hand-off views
+8 Hand-off views
 ================
 
-The views of the following table are built from a clean checkout with
-the installed tools by make handoff, which writes them under
-build/handoff/. The block's README states whether they come from a
-signed-off run.
+``make handoff`` builds the views of the following table from the
+routed database into ``build/handoff/``, one session for each corner and
+mode, and fails when a view is missing, empty or lacks what the table
+gives. ``manifest.txt`` lists the sha256 sum of every file and names
+the commit and whether the tree had uncommitted changes. Its first
+three lines are comments, so ``grep -v '^#' manifest.txt | sha256sum
+-c`` checks the folder.
 
-==================  =====================================================
-View                Contents
-==================  =====================================================
-GDS                 routed layout, merged with the cell and macro layouts
-LEF                 abstract with the signal pins, the supply pins on M9
-                    and obstructions on M1 to M9
-Liberty             one timing view per corner (slow, typical, fast)
-netlist             routed Verilog netlist with the scan chains
-SPEF                parasitics of the routed block (ASAP7 has one RC set)
-SDC                 constraints of the func and shift modes
-grade set-up        derates and transition limits per corner, and the
-                    clock-layer rule
-clock-layer report  share of non-leaf clock wire on M5 to M7
-timing reports      setup at SS with the aging derate, and hold at SS and
-                    FF, in each mode
-==================  =====================================================
+======================  ============================  =============================================
+View                    File                          Contents, and the stage it comes from
+======================  ============================  =============================================
+GDS                     cdec_slice.gds                routed and filled layout merged with the cell
+                                                      layouts at the final stage, with the SRAMs
+                                                      as empty cells
+netlist                 cdec_slice.v                  routed netlist of the final stage, with scan
+                                                      chains, clock trees and repair buffers, and
+                                                      without filler cells or supply ports
+LEF                     cdec_slice.lef                abstract of the final database with the signal
+                                                      pins on M4 and M5, VDD and VSS on M9, and
+                                                      obstructions over the whole outline on M1 to
+                                                      M9
+Liberty                 cdec_slice_SS.lib,            timing model of the final database with the
+                        cdec_slice_FF.lib             final extraction, one session each, grade
+                                                      derates in force (section 7.2)
+SPEF                    cdec_slice_SS.spef,           final extraction of the flow, the same in both
+                        cdec_slice_FF.spef            files because the kit has one set of
+                                                      extraction rules
+SDC                     cdec_slice_func.sdc,          each mode's constraints as read on the routed
+                        cdec_slice_shift.sdc          block, port budgets against the built trees,
+                                                      derates left to the grade set-up
+grade set-up            grade/grade.tcl, grade.mk,    derates by corner, transition limits and the
+                        grade_setup.py,               clock trunk layers, derived from the kit at
+                        liberty_limits.txt            the grade stage, with the script
+clock-layer report      clock_layers.txt              non-leaf clock wire by layer at the final
+                                                      stage (100.00% of 20,403.5 um on M5 to M7 in
+                                                      run H)
+stage figures           final_clocks.txt,             the flow's own clock and slack figures at the
+                        final_figures.txt             final stage
+timing reports          timing/func_SS.rpt,           setup and hold at SS with the aging derate,
+                        timing/func_FF.rpt,           hold at FF unaged, in each mode, on the final
+                        timing/shift_SS.rpt,          database with the final extraction
+                        timing/shift_FF.rpt
+derates in the models   liberty_derates.txt           the comparison of section 7.2
+view checks             view_check.txt                the checks of each view, with the pin map and
+                                                      the port capacitance
+======================  ============================  =============================================
+
+9 Limits of the hand-off
+========================
+
+The following table lists what this hand-off does not cover, or covers
+only by estimate.
+
+==============================  ==============================================
+Item                            Status
+==============================  ==============================================
+sign-off                        SIGNOFF OPEN in run S, with the mutation
+                                score open, and the scan chain balance open
+                                among the project's own checks
+SRAM layout                     none in the kit's abstracts, so DRC and LVS
+                                take the SRAMs as their LEF pins
+SRAM timing and power           typical-only views, so every figure on an
+                                SRAM path, the power and the IR drop are
+                                estimates
+scan chains                     the build of run H predates the lockup-latch
+                                stitching of section 5.2, so its netlist and
+                                shift figures hold the earlier chains
+capture and at-speed test       no capture mode is timed, and no test patterns
+                                or fault coverage are part of the hand-off
+typical corner                  timed in run S, but no TT Liberty view is
+                                handed off
+timing models                   write_timing_model leaves out exceptions with
+                                -through or -to, so a view can be tighter than
+                                the block, and its delay arcs carry no derate
+extraction                      the reports and views use the flow's
+                                extraction, and sign-off's own differs by a
+                                few ps
+DRC                             the deck ran on 122 of the die's 609 windows
+                                (run S)
+LVS                             ASAP7 has no LVS deck, so metal and vias were
+                                traced to the cell pins and no device was
+                                extracted (run S)
+antennas                        the kit has no antenna rules (run S)
+IR drop                         static only, with ideal supplies at the M9
+                                straps, and no dynamic drop or current
+                                density limit is checked
+equivalence                     the routed netlist is proven equal with
+                                scan_en and test_mode at 0 only (run S)
+==============================  ==============================================
