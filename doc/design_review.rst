@@ -136,12 +136,13 @@ showed, with the run that showed them.
 ====  ===================================  ======  ===================================  ========================
 ID    Failing case                         Sev.    Fix or reason for none               Shown by
 ====  ===================================  ======  ===================================  ========================
-I1    Sixteen scan chains can't both lie   low     None. Each chain stays in one        first layout
-      in one clock domain each and be              domain, so no lockup latch is        (``runs/first_gds.rst``)
-      balanced within 10%: the clk_host            needed; the 15 clk_core chains are
-      domain has 394 scan flops against            balanced within 0.06%, and the
-      1,780 in each clk_core chain.                clk_host chain stays short. Listed
-                                                   as open.
+I1    Sixteen scan chains can't both lie   medium  The clk_host flops head chain 15,    scan shift simulation,
+      in one clock domain each and be              which continues into clk_core flops  shift-mode timing at
+      balanced within 10%: the clk_host            through a lockup latch on clk_host;  sign-off, the chain
+      domain has 394 scan flops against            chains 0 to 14 hold clk_core flops   balance check of the
+      1,780 in each clk_core chain.                only, and all 16 are within one      placed layout
+                                                   flop of the mean (review finding
+                                                   L1).
 I2    The first synthesis counts 85,138    medium  The estimates are corrected to the   first synthesis
       cells against the plan's 50,000.             measured count. Two configuration
       Two copies of eight 16-entry                 copies are needed for the slice
@@ -152,4 +153,12 @@ I3    With the lanes started only once     medium  Lanes start as soon as the co
       workload gave 241 cycles a record.           while rows load; rows go out in
                                                    order of first use. 228 cycles per
                                                    record.
+L2    The size estimates were never        low     The specification gives the          per-unit report of the
+      corrected: the first synthesis               measured cells, flip-flops and area  frozen synthesis
+      gave 81,408 cells and the frozen             of each unit beside its estimate,    (``scripts/unit_size.py``,
+      RTL 86,078, while the unit table             with the reason where a unit is far  specification section 4)
+      still held the plan's 56,500.                off, and a planned size of about
+                                                   86,000 cells. LANES stays 2,
+                                                   because one lane would need about
+                                                   450 cycles per record against 236.
 ====  ===================================  ======  ===================================  ========================

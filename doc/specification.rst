@@ -11,7 +11,8 @@ cdec_slice specification
 
 cdec_slice is one of the eight CRAM slice decoders of the decompression
 ASIC on a genomics storage card. It is a flat ASAP7 block of about
-50,000 cell instances and 11 SRAM macros, built at long-life grade for
+86,000 cell instances (the requirements estimated 50,000, section 4)
+and 11 SRAM macros, built at long-life grade for
 ten years of continuous service. Compressed slices arrive from the
 LPDDR5 memory controller on a 256-bit AXI4-Stream at 850 MHz (clk_core),
 and decoded records leave for the host DMA on a 256-bit AXI4-Stream at
@@ -221,39 +222,151 @@ and the header beat of a table packet clears them all.
 4 Units
 =======
 
-Each unit is one module in one file. The following table gives the
-estimates used to size the first synthesis.
+Each unit is one module in one file, instantiated once at the top level
+(u_in_parser is cdec_in_parser) and once per lane in g_lane[0] and
+g_lane[1] (cdec_rans_lane and cdec_series_buf). The following table
+gives the estimate that sized the first synthesis beside the measured
+size of each top-level instance in the frozen synthesis, the build of
+the whole sign-off run of commit 324d04b. Cells are standard cells, the
+flip-flops among them, and the area is their Liberty area. The SRAM
+macros are counted apart.
 
-============================  ===============================================  ========
-Unit                          Function                                         Cells
-============================  ===============================================  ========
-cdec_in_parser                s_axis, ITF8 and LTF8, container, slice and      6,000
-                              block headers, packet order, buffer writes,
-                              pass-through
-cdec_config                   two copies of the encoding map, Huffman tables   5,000
-                              and arithmetic symbol list
-cdec_bbuf_arbiter             block buffer ping-pong, descriptor queue, five   3,500
-                              read clients with 32-byte prefetch each
-cdec_rans_lane (x 2)          order-1 rANS, four states, six-stage loop,       10,000
-                              symbol map, row valid bits, cdec_series_buf      each
-                              page pool
-cdec_arith                    range decoder, adaptive order-0 model of up to   7,000
-                              64 symbols in flip-flops, MQ queue
-cdec_huffman                  canonical codes up to 16 bits, decode and shift  6,000
-                              in one cycle, driven by the assembler's walk
-cdec_assembler                record walk, open-slice tracking, output beats   5,000
-cdec_out_fifo, cdec_out_port  8-entry asynchronous FIFO, m_axis register       4,000
-                              stage
-wrappers                      cdec_clock_gate, cdec_sync, cdec_reset_sync,     -
-                              cdec_sram_*
-============================  ===============================================  ========
+====================  ========================================  ========  ======  ==========  ========
+Instance              Function                                  Estimate  Cells   Flip-flops  Area
+                                                                                              (um2)
+====================  ========================================  ========  ======  ==========  ========
+u_in_parser           s_axis, ITF8 and LTF8, container, slice   6,000     4,396   1,172       629.5
+                      and block headers, packet order, buffer
+                      writes, pass-through
+u_config              two copies of the encoding map, Huffman   5,000     9,937   6,880       2,384.5
+                      tables and arithmetic symbol list
+u_bbuf_arbiter        block buffer ping-pong, descriptor        3,500     10,219  3,192       1,666.2
+                      queue, five read clients with 32-byte
+                      prefetch each
+g_lane[0]             order-1 rANS, four states, six-stage      10,000    14,656  3,873       2,221.3
+                      loop, symbol map, row valid bits, series
+                      buffer page pool
+g_lane[1]             as g_lane[0]                              10,000    14,484  3,873       2,207.3
+u_arith               range decoder, adaptive order-0 model of  7,000     10,213  1,850       1,494.6
+                      up to 64 symbols in flip-flops, MQ queue
+u_huffman             canonical codes up to 16 bits, decode     6,000     10,384  1,754       1,589.7
+                      and shift in one cycle, driven by the
+                      assembler's walk
+u_assembler           record walk, open-slice tracking, output  5,000     5,555   1,312       835.3
+                      beats
+u_out_fifo            8-entry asynchronous FIFO                 4,000     4,479   2,804       1,046.2
+u_out_port            m_axis register stage (estimated with     -         1,465   370         188.6
+                      the FIFO)
+reset synchronizers   four cdec_reset_sync, two per domain      -         25      8           4.3
+top level             reset registers of the units and their    -         162     9           21.5
+                      buffers
+shared                logic that serves several units both      -         92      0           7.7
+                      ways
+total                                                           56,500    86,067  27,097      14,296.7
+====================  ========================================  ========  ======  ==========  ========
 
-The estimates add up to 56,500 cells against the requirement's estimate
-of about 50,000 instances. The first synthesis count is recorded as
-measured, and the estimates are corrected if it is far from 50,000. The
-lane count does not follow the cell count, because it is fixed by the
-record rate. Synthesis uses LVT cells first, and SLVT cells may make up
-at most 28% of the instances.
+With its 11 macros (13,920.3 um2 by their Liberty area) the block has
+86,078 instances and 28,217.0 um2, as synthesis reports. Wrapper
+instances (clock gates, synchronizers, SRAM wrappers) count with the
+unit that holds them. The cells include 500 clock gates, 385 of them in
+u_config. The requirement's estimate was about 50,000 instances, and
+the plan's estimates added up to 56,500. The measured count is far
+from both, so the planned size is corrected to about 86,000 cells. The
+lane count does not follow the cell count, because it is
+fixed by the record rate. One lane would decode bases and qualities one
+after the other, about 2 x 225 = 450 cycles per record (section 5.1),
+against the goal of 236 cycles. Synthesis uses LVT cells first, and
+SLVT cells may make up at most 28% of the instances.
+
+Synthesis writes a flat netlist, in which only registers, clock gates
+and macros keep their instance path. The figures come from
+``scripts/unit_size.py`` run on that netlist (``python3
+scripts/unit_size.py --netlist build/synth/cdec_slice.v --kit
+$FLOW_HOME/platforms/asap7``). The script gives each other cell to the
+unit of the registers and macros that drive it through logic alone, so
+a read select between two units counts with the unit that it selects
+from. A cell driven from several units, or from ports alone, goes to
+the unit that it drives. The largest such selects are the FIFO's read
+select (1,181 cells, with u_out_fifo), the select between the two
+Huffman table copies (1,021 cells, with u_config) and each lane's series
+buffer window to the assembler (452 and 436 cells, with the lanes).
+
+4.1 Measured size
+-----------------
+
+Three effects run through every unit. Flip-flops make up 27,097 of the
+cells and 55% of the cell area (7,905 um2). The kit's flip-flop has only
+an inverted output, and synthesis stores each register's own value, so
+7,019 inverters sit directly on flip-flop outputs (8% of the cells but
+only 315 um2). Synthesis also keeps every register of the RTL, constant
+and equal ones too, so that sign-off can pair the netlist with the RTL
+register by register. A trial synthesis of the frozen RTL with those
+two settings taken out of the synthesis script (tools/) and nothing
+else changed gave 85,290 cells and 26,907 flip-flops, so the rule costs
+788 cells, under 1%.
+
+A unit is far off where it differs from its estimate by more than a
+quarter. The reasons follow from its RTL.
+
+- u_config (+99%) holds both configuration copies in flip-flops: two
+  copies of eight 16-entry Huffman tables of 21 bits (5,376 flip-flops)
+  and two of the 64-entry arithmetic symbol list (1,024), each entry
+  behind a clock gate of its own (384 of its 385 gates). Flip-flops and
+  gates alone are 7,265 cells, more than the estimate.
+- u_bbuf_arbiter (+192%) gives each of its five read clients two
+  128-bit prefetch slots (1,280 flip-flops) and a byte window that
+  merges a 4-byte chunk and shifts by up to eight bytes (384
+  flip-flops). Its four-entry descriptor queue holds 828 flip-flops of
+  slice fields (sizes, offsets, record counters).
+- The lanes (+47% and +45%) are 10,896 and 10,754 cells of
+  cdec_rans_lane and 3,759 and 3,729 of cdec_series_buf. Besides the
+  756-bit row register, each lane keeps the table packet's symbol map
+  (512 bits) and order list (384 bits), two staged row beats (512 bits)
+  and a 256-bit output word in flip-flops. Its largest logic is the 64
+  comparisons of the slot against the row (made in F2 for stage C) and
+  the 15-row carry-save multiplier of E1.
+- u_arith (+46%) holds the 64 cumulative frequencies of 16 bits (1,024
+  flip-flops), compares each with the target in parallel, divides with
+  a radix-4 divider that compares d, 2d and 3d at once, and multiplies
+  in radix 4.
+- u_huffman (+73%) keeps the canonical limits of all eight tables (1,216
+  flip-flops). It builds them for all eight at once, counting the code
+  lengths of 16 entries per table each cycle, and shifts its 80-bit bit
+  buffer by 0 to 16 places behind a 32-bit insert.
+- u_out_fifo and u_out_port (+49% together) hold eight entries of 345
+  bits (256 data, 32 keep, 8 user, last, a 16-bit slice number and a
+  32-bit record counter), which are 2,760 flip-flops.
+- u_in_parser (-27%) walks the headers one byte per cycle, so it needs
+  one ITF8 and LTF8 step and no parallel decoder.
+
+4.2 Area recovery
+-----------------
+
+The RTL is frozen, and the outline with it, so recovered area would
+lower the utilization of the fixed core and the power rather than the
+die. The following table lists the largest stores in flip-flops, which
+are the candidates for a later change. Each would need an RTL change
+and its own review.
+
+===========================  ==========  ====================================================
+Store                        Flip-flops  Note
+===========================  ==========  ====================================================
+cdec_config Huffman tables   5,376       Two copies of 8 x 16 entries. The second copy
+                                         carries the slice overlap (review finding R6), and
+                                         the Huffman unit reads every entry at once to build
+                                         its limits.
+cdec_rans_lane staging       2,816       Symbol map and order list (896 bits) and two row
+                                         beats (512 bits) of the table packet, in each lane.
+cdec_out_fifo entries        2,760       Eight entries of 345 bits. Each carries a 16-bit
+                                         slice number and a 32-bit record counter beside the
+                                         beat (384 flip-flops in all).
+cdec_bbuf_arbiter slots      1,280       Two 128-bit prefetch slots for each of five clients,
+                                         also for the arithmetic unit, which takes up to 40
+                                         cycles per value.
+cdec_huffman limit store     1,216       Limits of all eight tables. One table decodes at a
+                                         time, and the store lets a table switch take one
+                                         cycle.
+===========================  ==========  ====================================================
 
 5 Decode loops
 ==============
@@ -446,9 +559,10 @@ these rules, and reports the fit of each region.
 The clock tree must reach each register within 350 ps of the clock pins
 at the south-west corner. Its trunk on M5 to M7 costs about 0.48 ps per
 um and may take about 200 ps, or 417 um of wire. Branch, clock gate and
-leaf take about 150 ps. The far corner of the core lies about 424 um
-away (Manhattan), and the floorplan therefore keeps registers and macro
-clock pins within the bounds of the following table.
+leaf take about 150 ps. On the outline of section 7.1 the far corner of
+the core lies about 424 um away (Manhattan), and the floorplan therefore
+keeps registers and macro clock pins within the bounds of the following
+table.
 
 ===============  ======  ============  ===========  ======
 Endpoint         Bound   Direct trunk  Detour left  Total
@@ -460,11 +574,88 @@ far corner       424 um  204 ps        none         354 ps
 
 A tree to thousands of registers needs room to detour, which the 330 um
 bound leaves (26% of the distance). The 11 macro clock pins get direct
-branches and need less. The north-east corner beyond 330 um is a
-triangle with legs of about 94 um, which the lane table macros cover. A
-macro's clock pin is at one end of its pin edge, and the macro is
-oriented so that this end is the one nearer the clock pins. The
-floorplan script reports the largest distance of each kind.
+branches and need less. A macro's clock pin is at one end of its pin
+edge, and the macro is oriented so that this end is the one nearer the
+clock pins. The floorplan script ends every row where it leaves the
+register bound and reports the largest distance of each kind.
+
+On the fixed outline of section 7.2 the register bound is not met. The
+lane channels and table columns need the width between the block
+buffers and the series buffers, which puts the pin edge of the second
+lane's table column 363 um from the die's south-west corner. The rows
+therefore end at 363 um, and the floorplan report lists this as its one
+miss. The farthest macro clock pin, that of the MQ queue, lies at
+369.0 um, within its bound. The far corner of the fixed core lies
+472 um from the clk_core pin.
+
+Beyond the row ends the core is empty. The table column of the second
+lane and the MQ queue reach only the edge of that region, so a triangle
+beside the series-buffer column holds no cells, as the routed picture
+shows. The following table gives the use of the routed layout of the
+frozen build (the build of the whole sign-off run of commit 324d04b),
+measured by ``scripts/floorplan_use.py`` (``openroad -python
+scripts/floorplan_use.py --def build/layout/final.def --kit
+$FLOW_HOME/platforms/asap7``). Utilization is the area of the cells,
+fillers and decaps excluded, over the row area, and the bins are 10 um
+squares with rows over at least half their area. The areas of macros
+and of the unused core are counted on a 0.5 um grid.
+
+========================================  ==========================================
+Figure                                    Routed layout
+========================================  ==========================================
+core, rows, macros with their halos       54,622, 30,073 and 18,804 um2
+unused core (no rows, no macro, no halo)  5,675 um2 in one piece, box 205.1 to
+                                          278.6 um by 84.7 to 199.2 um
+row utilization of the whole core         74.0%
+312 bins: median, 95%, largest            73.3%, 85.8%, 100.3%
+densest bins                              x 82 to 102 um, y 172 to 182 um (100.3%
+                                          and 99.3%), the first lane's channel at
+                                          the north edge
+11 bins beside the unused piece           median 75.4%, largest 83.5%
+buffers per 100 um2 of rows               repair 134 and hold 26 beside the unused
+                                          piece, repair 176 and hold 31 elsewhere
+                                          (52,727 and 9,561 in all)
+========================================  ==========================================
+
+The same script traces each macro signal pin through logic to the
+registers that drive it (inputs) or that it drives (outputs), and each
+such register and pin make a pair. The following table gives the
+Manhattan distance of the pairs.
+
+=================================  ====  =====  =======  ========  ====================================
+Macro group and pins               Pins  Pairs  Median   Largest   Farthest register, pin
+=================================  ====  =====  =======  ========  ====================================
+block buffers, inputs              276   276    59.1 um  150.2 um  u_bbuf_arbiter.mem_addr, addr_in
+block buffers, outputs             256   2,560  52.7 um  101.8 um  arbiter prefetch slot, rd_out
+lane 0 tables, inputs              792   2,466  52.0 um  160.8 um  g_lane[0] table_read, ce_in
+lane 0 tables, outputs             768   2,910  44.6 um  110.2 um  g_lane[0] row_mask, rd_out
+lane 1 tables, inputs              792   2,466  59.0 um  221.2 um  u_in_parser.fwd_tbl, ce_in
+lane 1 tables, outputs             768   2,910  39.0 um  84.8 um   g_lane[1] row_ge, rd_out
+series buffers, MQ queue, inputs   222   1,923  75.3 um  201.7 um  u_assembler.state, MQ queue ce_in
+series buffers, MQ queue, outputs  192   576    52.4 um  89.4 um   lane 0 series queue_data, rd_out
+=================================  ====  =====  =======  ========  ====================================
+
+The clk_core tree reaches its registers at 287.0 to 313.5 ps at the
+slow corner with the derates, measured by ``scripts/clock_reach.tcl``
+with the environment of the clock report in ``scripts/checks.mk`` and
+CLOCK_NAME=clk_core, BAND_UM=25. Latency does not grow with distance.
+The mean is 301 to 305 ps in every 25 um band out to the farthest
+register, 356.7 um from the pin, and the 475 registers beyond 350 um
+reach 309.4 ps at most. The latest register lies 158.5 um away. The
+earliest arrival at the tree's buffers grows from 65 ps at 75 to 125 um
+to 153 to 176 ps at 300 to 350 um and 233 ps at 350 to 375 um, which is
+0.44 to 0.61 ps per um, near the trunk figure above.
+
+The corner stays empty, and the floorplan is not changed. Its
+neighbouring bins are about as dense as the rest of the core (median
+75.4% against 73.3%, largest 83.5% against 100.3%) and hold fewer
+repair and hold buffers per row area, and the longest
+register-to-macro paths start in the centre (the parser's table-beat
+flag, the assembler's state), which cells in the corner would not
+shorten. Registers in the corner would lie up to 472 um from the clk_core pin,
+116 um beyond the farthest today. At the measured 0.44 to 0.61 ps per
+um that adds an estimated 50 to 70 ps to the 309.4 ps of the farthest
+registers, beyond the 350 ps limit.
 
 8 Clock tree and power grid
 ===========================
@@ -534,12 +725,28 @@ non-leaf clock nets to M5 to M7.
 
 Every flip-flop except the two in each reset synchronizer is a scan
 flip-flop. The ASAP7 scan flip-flop (SDFH) has only an inverted output
-(QN). Each stage of a chain therefore inverts, and scan_out[k] shows the
-pattern inverted when chain k has an odd length. There are 16 chains,
-balanced within 10% in length. Each chain holds flip-flops of one clock
-domain and needs no lockup latch, and the chains are shared between the
-domains in proportion to their flip-flops, with at least one each.
-Chains are stitched in placement order and never end on the first stage
+(QN). Each flip-flop of a chain therefore inverts, and scan_out[k] shows
+the pattern inverted when chain k holds an odd number of flip-flops.
+There are 16 chains, and each chain's length is within 10% of the mean
+length of all 16.
+
+The clk_host domain holds 394 scan flip-flops at RTL freeze, far fewer
+than a sixteenth of the total, so it can't fill a chain of its own at
+that balance. Its flip-flops head chain 15, which continues into
+clk_core flip-flops through a lockup latch. The latch is clocked by
+clk_host and is transparent while clk_host is low, so it holds the last
+clk_host flip-flop's value through the high phase and the first clk_core
+flip-flop after it takes the value of the same shift cycle for any clock
+skew below half a period. The latch does not invert. It is placed next
+to that first clk_core flip-flop. Chains 0 to 14 hold clk_core
+flip-flops only. Every chain takes an equal share of the scan
+flip-flops, so the lengths differ by one at most.
+
+Both clocks are pulsed in phase at 100 MHz in shift mode, and the link
+through the latch is timed there at both corners. In functional mode
+scan_en is 0, so no flip-flop selects the latch's output, and the link
+keeps only a bound of one clk_core period. Chains are stitched in
+placement order after global placement and never end on the first stage
 of a synchronizer. The reset synchronizers keep their asynchronous clear
 and stay out of the chains.
 
@@ -582,7 +789,9 @@ is adjacent, and s_axis_tready has the same budget because that
 controller receives it. m_axis has 1.0 ns because the host DMA is
 farther away, and m_axis_tready, which the DMA drives, has the same. The
 scan ports get a tester budget of 2.0 ns in and out at 100 MHz, against
-the clock of their chain. The following table gives the budgets and what
+the clock of the register that they meet (clk_host for scan_in[15], the
+head of the clk_host part of chain 15, and clk_core for every other
+scan port). The following table gives the budgets and what
 they leave inside the block for setup.
 
 ===========================  =====  ========  ==================  ================
@@ -592,9 +801,9 @@ s_axis_* inputs              func   clk_core  530 / 0 ps          611 ps
 s_axis_tready                func   clk_core  530 / 0 ps          611 ps
 m_axis_* outputs             func   clk_host  1,000 / 0 ps        940 ps
 m_axis_tready                func   clk_host  1,000 / 0 ps        940 ps
-scan_in                      shift  chain's   2,000 / 0 ps        7,940 ps or more
+scan_in                      shift  head's    2,000 / 0 ps        7,940 ps or more
 scan_en, test_mode           shift  both      2,000 / 0 ps        7,940 ps or more
-scan_out                     shift  chain's   2,000 / 0 ps        7,940 ps or more
+scan_out                     shift  clk_core  2,000 / 0 ps        7,965 ps
 ===========================  =====  ========  ==================  ================
 
 Each input is driven by a BUFx4_ASAP7_75t_L and each output loads 10 fF.
@@ -627,6 +836,9 @@ reset handshake         both ways             The four-cycle handshake of sectio
 rst_core_n, rst_host_n  port to reset         Assertion is asynchronous and release is
                         synchronizer          resynchronized. The bound keeps the spread of
                                               assertion well inside the minimum length.
+scan lockup latch       clk_host to clk_core  The latch feeds only a scan input, which no
+                                              register selects in functional mode. Shift
+                                              mode times the link with both clocks in phase.
 ======================  ====================  ==============================================
 
 12 Verification
@@ -699,9 +911,13 @@ The following checks complete the verification.
 =========================  ================================================
 Check                      Passes when
 =========================  ================================================
-scan shift simulation      each of the 16 chains returns its pattern in
-                           shift mode at 100 MHz after as many cycles as it
-                           has stages, inverted for an odd length
+scan shift simulation      each of the 16 chains, chain 15 through its
+                           lockup latch, returns its pattern in shift mode
+                           at 100 MHz after as many cycles as it has
+                           flip-flops, inverted for an odd count
+scan chain balance         16 chains, each within 10% of the mean length,
+                           with the clk_host flip-flops only at the head
+                           of chain 15 and one lockup latch
 four-state simulation      from an unknown start, s_axis_tready and
                            m_axis_tvalid are known once both resets have
                            been asserted for the minimum length
