@@ -388,6 +388,44 @@ The output stage sees a core reset through a two-stage synchronizer,
 so beats already presented within six clk_host cycles of the
 assertion may still transfer before the abort beat.
 
+3.2 Test mode
+-------------
+
+test_mode at 1 selects test mode, in which scan_en at 1 shifts the scan
+chains and scan_en at 0 captures. In test mode each reset port drives
+its resets without the two-stage synchronizers: rst_core_n resets the
+clk_core domain and the host side's view of the core reset, and
+rst_host_n resets the clk_host domain and the core side's view of the
+host reset. Assertion and release both act at the next edge of each
+clock, and the output FIFO is held empty while either port is
+asserted. Every clock gate is open in test mode, so a register bank
+behind a gate loads at every edge of its clock whether or not its
+enable is set.
+
+The following table gives what the ports show with test_mode at 1 and
+scan_en at 0.
+
+=================== ==========================================================
+Port                With test_mode at 1 and scan_en at 0
+=================== ==========================================================
+s_axis_tready       Low from the first clk_core edge after rst_core_n is
+                    asserted. High after the first clk_core edge after its
+                    release. rst_host_n does not act on it.
+m_axis_tvalid       Low from the first clk_host edge after rst_host_n is
+                    asserted, and in the first clk_host cycle after its
+                    release. Once both resets have been asserted together,
+                    it stays low until a beat is accepted on s_axis.
+m_axis_tdata,       Loaded at every clk_host edge, so they can change while
+tkeep, tuser, tlast m_axis_tvalid is high. Not specified.
+scan_out[15:0]      Not specified.
+=================== ==========================================================
+
+The block can accept beats in test mode, but the beats that it then
+sends, and their number, are not specified, because the banks behind
+the open clock gates take new values at every edge. Functional
+operation starts again once scan_en and test_mode are 0 and both resets
+have been asserted together for the minimum length of section 3.1.
+
 4 Records
 =========
 

@@ -12,8 +12,8 @@ from pathlib import Path
 from cdec_encoder import build_huffman_tables, encode_slice, pad_to_size, packet_beats
 from cdec_model import (
     ALL_KEEP, BLOCK, CODE_NAMES, CONTENT_BA, CONTENT_MQ, CONTENT_QS, DECODE,
-    INTEGER, MALFORMED, MAP, MAX_HUFFMAN_ENTRIES, MAX_SLICE_BYTES, OK,
-    PROFILE_MAP, PROTOCOL, SIZE, SYMBOLS, TABLE_BF, TABLE_FP, decode_stream,
+    INTEGER, MALFORMED, MAP, MAX_HUFFMAN_ENTRIES, MAX_RANS_BYTES, MAX_SLICE_BYTES,
+    OK, PROFILE_MAP, PROTOCOL, SIZE, SYMBOLS, TABLE_BF, TABLE_FP, decode_stream,
     masked_data, read_output,
 )
 from cdec_records import (
@@ -374,6 +374,23 @@ def case_long():
     return case
 
 
+def case_pages():
+    case = Case("pages", 808, quality_values=8)
+
+    # A block of the largest size, then a small block that starts with short
+    # records, then a largest block whose second record of 255 bases runs
+    # from page 1 of quarter 0 into page 3, so that the lane must write
+    # quarter 0 up to its last page before the record is whole.
+    full = MAX_RANS_BYTES // 16
+    case.add_slice("full", case.build(case.records(16, read_lengths=full)))
+    case.add_slice("small", case.build(case.records(14, read_lengths=[20] * 8 + [150] * 6)))
+    lengths = [150] + [255] * 7 + [113]
+    if sum(lengths) != MAX_RANS_BYTES:
+        fail(case, "straddle", "the block is not of the largest size")
+    case.add_slice("straddle", case.build(case.records(len(lengths), read_lengths=lengths)))
+    return case
+
+
 def case_errors():
     case = Case("errors", 404, quality_values=12)
 
@@ -496,7 +513,7 @@ def case_counters():
 
 
 CASE_BUILDERS = (case_basic, case_workload, case_limits, case_errors, case_resets,
-                 case_long, case_counters)
+                 case_long, case_counters, case_pages)
 
 
 # ----------------------------------------------------------------------

@@ -597,8 +597,8 @@ def read_words(path):
 def test_case_files_decode():
     cases = HERE.parent / "tests" / "cases"
     names = sorted(folder.name for folder in cases.iterdir())
-    assert names == ["basic", "counters", "errors", "limits", "long", "resets",
-                     "workload"], names
+    assert names == ["basic", "counters", "errors", "limits", "long", "pages",
+                     "resets", "workload"], names
     for name in names:
         beats = []
         for word in read_words(cases / name / "in.hex"):

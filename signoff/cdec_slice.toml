@@ -117,3 +117,14 @@ reason = "the core reset synchronizer clears asynchronously, so its assertion re
 scheme = "qualified"
 from   = ["u_out_fifo.g_entry[*].entry_data"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------
+# Bench runs beyond those of design.json
+# ----------------------------------------------------------------------
+
+# design.json holds the twelve runs that a bench may have, so the reset
+# bypass run of test mode is listed here.
+[[extra_bench]]
+top      = "cdec_slice_tb"
+files    = ["tb/cdec_slice_tb.sv"]
+plusargs = ["+test=test_mode"]

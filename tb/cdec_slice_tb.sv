@@ -28,6 +28,10 @@ module cdec_slice_tb;
   // must have been presented within this many clk_host cycles.
   localparam int  HANDOVER       = 6;
 
+  // host pauses of the page pool run, in clk_host cycles
+  localparam int  PAGE_HOLD      = 2000;
+  localparam int  PAGE_PAUSE     = 1000;
+
   // status codes
   localparam int  CODE_OK         = 0;
   localparam int  CODE_HOST_RESET = 8;
@@ -180,6 +184,7 @@ module cdec_slice_tb;
   bit finished;
   bit judge_core;
   bit judge_host;
+  bit silent;
 
   // input driver
   int  in_next;
@@ -790,6 +795,9 @@ module cdec_slice_tb;
       end
     end
 
+    if (judge_host && silent && m_axis_tvalid === 1'b1)
+      fail($sformatf("m_axis_tvalid high in test mode with no input: %s", beat_text(got)));
+
     // presentation of a new beat
     if (m_axis_tvalid === 1'b1 && !hold_last)
       present_edge = host_edges;
@@ -1224,6 +1232,99 @@ module cdec_slice_tb;
     run_to_end();
   endtask
 
+  // Host pauses at each slice end of the pages case. Before the last record
+  // the slice stays open with its blocks read while the lanes decode the
+  // next slice. After the status beat the host stops again, so that the
+  // next slice keeps its pages while the one after it is stored and its
+  // blocks start.
+  task automatic test_pages();
+    gap_mode   = GAP_RANDOM;
+    gap_pct    = 20;
+    ready_mode = READY_HIGH;
+    for (int hold = 0; hold + 1 < entries && !finished; hold++) begin
+      stop_at(STOP_BEFORE_LAST, 1, "the last record of a slice");
+      wait_host(PAGE_HOLD);
+      ready_mode = READY_HIGH;
+      stop_at(STOP_AFTER_STATUS, 1, "a status beat");
+      wait_host(PAGE_PAUSE);
+      ready_mode = READY_HIGH;
+    end
+    run_to_end();
+  endtask
+
+  // resets driven on a clk_core falling edge, 1 for asserted
+  task automatic drive_resets(bit core, bit host);
+    @(negedge clk_core);
+    core_reset_drive = core;
+    host_reset_host  = host;
+  endtask
+
+  // In test mode no synchronizer delays the release of rst_core_n.
+  task automatic check_ready_bypass(string what);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready low after the first clk_core edge after the release of %s in test mode",
+                     what));
+  endtask
+
+  // Each reset alone, both together and overlapping in test mode, with no
+  // input. Then functional mode again.
+  task automatic test_reset_bypass();
+    silent = 1;
+    check_ready_bypass("both resets");
+
+    // core reset alone
+    wait_host(QUIET);
+    drive_resets(1, 0);
+    wait_core(core_reset_cycles());
+    drive_resets(0, 0);
+    check_ready_bypass("rst_core_n");
+
+    // host reset alone, s_axis_tready staying high
+    wait_host(QUIET);
+    drive_resets(0, 1);
+    for (int cycle = 0; cycle < core_reset_cycles(); cycle++) begin
+      @(negedge clk_core);
+      if (s_axis_tready !== 1'b1)
+        fail("s_axis_tready low during rst_host_n alone in test mode");
+    end
+    drive_resets(0, 0);
+
+    // both together
+    wait_host(QUIET);
+    drive_resets(1, 1);
+    wait_core(core_reset_cycles());
+    drive_resets(0, 0);
+    check_ready_bypass("both resets");
+
+    // core reset released inside a host reset
+    wait_host(QUIET);
+    drive_resets(1, 0);
+    wait_host(RESET_HOST);
+    drive_resets(1, 1);
+    wait_host(RESET_HOST);
+    drive_resets(0, 1);
+    check_ready_bypass("rst_core_n inside rst_host_n");
+    wait_host(RESET_HOST);
+    drive_resets(0, 0);
+
+    // host reset released inside a core reset
+    wait_host(QUIET);
+    drive_resets(0, 1);
+    wait_host(RESET_HOST);
+    drive_resets(1, 1);
+    wait_host(RESET_HOST);
+    drive_resets(1, 0);
+    wait_host(RESET_HOST);
+    drive_resets(0, 0);
+    check_ready_bypass("rst_core_n after rst_host_n");
+
+    wait_host(QUIET);
+    silent    = 0;
+    test_mode = 1'b0;
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -1235,6 +1336,7 @@ module cdec_slice_tb;
     finished = 0;
     judge_core = 0;
     judge_host = 0;
+    silent = 0;
     in_next = 0;
     in_stop = 0;
     driver_on = 0;
@@ -1324,6 +1426,8 @@ module cdec_slice_tb;
     case (test_name)
       "workload":     case_list = '{"workload"};
       "limits":       case_list = '{"limits", "long"};
+      "backpressure": case_list = '{"basic", "pages"};
+      "test_mode":    case_list = '{"resets", "resets"};
       "errors":       case_list = '{"errors"};
       "host_reset":   case_list = '{"workload", "counters"};
       "host_sweep":   case_list = '{"workload"};
@@ -1343,6 +1447,10 @@ module cdec_slice_tb;
 
     load_case();
     in_stop = in_beats;
+    if (test_name == "test_mode") begin
+      in_stop   = 0;
+      test_mode = 1'b1;
+    end
     if (entries == 0) begin
       #(10.0);
       finish_test();
@@ -1411,6 +1519,7 @@ module cdec_slice_tb;
       "core_sweep":   test_core_sweep();
       "host_sweep":   test_host_sweep();
       "status_sweep": test_status_sweep();
+      "test_mode":    test_reset_bypass();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1420,8 +1529,9 @@ module cdec_slice_tb;
       if (entries == 0)
         break;
       case (test_name)
-        "host_reset": test_host_counters();
-        default:      run_to_end();
+        "host_reset":   test_host_counters();
+        "backpressure": test_pages();
+        default:        run_to_end();
       endcase
     end
     finish_test();
