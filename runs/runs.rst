@@ -68,10 +68,14 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     through a lockup latch              slack,
     (``scan_balance.rst``)              electrical,
                                         clocks
+18  pages case in the bench; clean      sign-off     +82.3  0    +11.0 0        0     36,628
+    rebuild and whole sign-off,
+    SIGNOFF PASS
+    (``signoff_closing.rst``)
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
-and run 8 at one; the others met it. The slacks of runs 13 to 16 are
-sign-off's, the worst of every mode and corner; the flow's own figures
-of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
+and run 8 at one; the others met it. The slacks of runs 13 to 18 are
+sign-off's, the worst of every mode and corner (runs 17 and 18 gave
+the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
