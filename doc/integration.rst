@@ -17,10 +17,8 @@ to the host DMA on clk_host (500 MHz). Behaviour at the ports is
 specified in the cdec_slice interface datasheet, and the implementation
 in the cdec_slice specification.
 
-The block is not signed off. The whole sign-off run of the build that
-these notes describe ended SIGNOFF OPEN, with the mutation score and the
-balance of the scan chains still listed as open items, and section 9
-gives the other limits of this hand-off.
+The block's whole sign-off run on the build that these notes describe
+passed (SIGNOFF PASS), and section 9 gives the limits of this hand-off.
 
 1.1 Sources of the figures
 --------------------------
@@ -32,11 +30,11 @@ figures, so that a new build refreshes the table from the same file.
 =====  ============================================  ==========================
 Run    Command and build                             Files
 =====  ============================================  ==========================
-H      ``make handoff`` on the routed build of        ``build/handoff/``
-       commit 324d04b
+H      ``make handoff`` within ``make signoff``,      ``build/handoff/``
+       run in a clean clone of commit 221b000
 S      ``signoff run signoff/cdec_slice.toml -j 4     ``build/signoff_full/``
-       --record`` on the same build (verdict          ``report.json``
-       SIGNOFF OPEN)
+       --record`` within the same ``make signoff``    ``report.json``
+       (verdict SIGNOFF PASS)
 =====  ============================================  ==========================
 
 Figures marked "estimate" rest on the typical-only Liberty views of the
@@ -107,14 +105,15 @@ scan_out[15:0]                 shift  clk_core  2,000 / 0 ps
 The mean clock arrival that the budgets count from is given in the
 following table (run S, ``report.json``, figures
 ``clock_arrival_CLOCK_func_CORNER_ns``). The registers on the port paths
-lie within 6.03 ps of that mean at every corner (run S, figure
-``port_skew_ns``).
+lie within 15.25 ps of that mean at every corner (run S, figure
+``port_skew_ns``, at a scan port register in shift mode), and within
+8.16 ps in func mode (run S, check ``clocks``).
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  284.2 ps  215.9 ps  183.3 ps
-clk_host  211.0 ps  159.6 ps  134.9 ps
+clk_core  286.4 ps  212.4 ps  176.7 ps
+clk_host  204.3 ps  153.8 ps  129.4 ps
 ========  ========  ========  ========
 
 2.3 Electrical assumptions
@@ -144,26 +143,26 @@ The pin capacitance of each port group is given in the following table
 =============  =========  ====  ===============
 Port group     Direction  Pins  Capacitance, fF
 =============  =========  ====  ===============
-clk_core       input      1     2.837
-clk_host       input      1     2.758
-rst_core_n     input      1     3.223
-rst_host_n     input      1     0.921
-s_axis_tdata   input      256   0.771 to 5.482
-s_axis_tkeep   input      32    0.790 to 5.260
-s_axis_tlast   input      1     1.221
-s_axis_tuser   input      4     0.009 to 0.980
-s_axis_tvalid  input      1     4.673
-m_axis_tready  input      1     1.505
-scan_en        input      1     0.777
-test_mode      input      1     3.391
-scan_in        input      16    0.746 to 0.915
-s_axis_tready  output     1     0.434
-m_axis_tdata   output     256   0.222 to 3.871
-m_axis_tkeep   output     32    0.560 to 2.684
-m_axis_tlast   output     1     4.209
-m_axis_tuser   output     8     0.342 to 2.155
-m_axis_tvalid  output     1     1.912
-scan_out       output     16    0.178 to 0.386
+clk_core       input      1     1.458
+clk_host       input      1     2.639
+rst_core_n     input      1     2.009
+rst_host_n     input      1     0.910
+s_axis_tdata   input      256   0.730 to 7.245
+s_axis_tkeep   input      32    1.066 to 4.235
+s_axis_tlast   input      1     0.898
+s_axis_tuser   input      4     0.009 to 1.065
+s_axis_tvalid  input      1     4.474
+m_axis_tready  input      1     0.902
+scan_en        input      1     0.768
+test_mode      input      1     3.331
+scan_in        input      16    0.714 to 1.208
+s_axis_tready  output     1     0.410
+m_axis_tdata   output     256   0.194 to 1.794
+m_axis_tkeep   output     32    0.226 to 1.718
+m_axis_tlast   output     1     0.341
+m_axis_tuser   output     8     0.330 to 0.843
+m_axis_tvalid  output     1     0.427
+scan_out       output     16    0.197 to 0.349
 =============  =========  ====  ===============
 
 3 Clocks
@@ -189,17 +188,18 @@ of skew in each domain.
 ========  ======  ========  ======  =========  =========  =========  =========
 Clock     Corner  Derates   Sinks   Early min  Late min   Late mean  Late max
 ========  ======  ========  ======  =========  =========  =========  =========
-clk_core  SS      derated   26,710  238.9 ps   292.7 ps   309.8 ps   320.1 ps
-clk_core  SS      nominal   26,710  251.5 ps   267.6 ps   282.5 ps   291.8 ps
-clk_core  FF      derated   26,710  159.7 ps   183.5 ps   193.9 ps   203.6 ps
-clk_core  FF      nominal   26,710  168.1 ps   174.8 ps   184.7 ps   193.9 ps
-clk_host  SS      derated   398     186.5 ps   224.0 ps   227.1 ps   230.3 ps
-clk_host  SS      nominal   398     196.3 ps   204.4 ps   207.2 ps   210.3 ps
-clk_host  FF      derated   398     118.7 ps   134.9 ps   141.5 ps   146.5 ps
-clk_host  FF      nominal   398     124.9 ps   128.5 ps   134.7 ps   139.5 ps
+clk_core  SS      derated   26,710  240.1 ps   293.2 ps   312.2 ps   325.9 ps
+clk_core  SS      nominal   26,710  252.7 ps   267.0 ps   284.3 ps   296.6 ps
+clk_core  FF      derated   26,710  153.5 ps   176.2 ps   187.6 ps   198.4 ps
+clk_core  FF      nominal   26,710  161.6 ps   167.8 ps   178.7 ps   189.0 ps
+clk_host  SS      derated   399     171.8 ps   203.4 ps   220.5 ps   223.8 ps
+clk_host  SS      nominal   399     180.8 ps   186.0 ps   201.3 ps   204.0 ps
+clk_host  FF      derated   399     115.2 ps   130.6 ps   136.4 ps   138.3 ps
+clk_host  FF      nominal   399     121.3 ps   124.4 ps   129.9 ps   131.7 ps
 ========  ======  ========  ======  =========  =========  =========  =========
 
-The clk_core sinks include the clock pins of the 11 SRAMs. The Liberty
+The clk_core sinks include the clock pins of the 11 SRAMs, and the
+clk_host sinks the lockup latch of section 5.2. The Liberty
 views carry the latency of each tree as clock tree path arcs on the
 clock pins.
 
@@ -292,9 +292,10 @@ The block has 16 chains, chain k running from scan_in[k] to
 scan_out[k]. Every flip-flop except the two of each reset synchronizer
 is a scan flip-flop. Chains 0 to 14 hold clk_core flip-flops only.
 Chain 15 holds the 394 clk_host flip-flops first, then a lockup latch
-(scan_lockup_latch, a DLLx1), then clk_core flip-flops. Every chain is
-within 10% of the mean length, which is about 1,694 flip-flops. Each
-scan port has a buffer at its pin.
+(scan_lockup_latch, a DLLx1), then clk_core flip-flops. Every chain
+holds 1,693 or 1,694 flip-flops, within 0.1% of the mean length of
+1,693.1, where the specification allows 10%. Each scan port has a
+buffer at its pin.
 
 The lockup latch is clocked from the clk_host pin, ahead of every clock
 gate, and is transparent while clk_host is low. It holds the last
@@ -369,15 +370,15 @@ out.
 =============================  ====================================================
 Figure                         Value
 =============================  ====================================================
-total power, workload at TT    74.1 mW (estimate)
+total power, workload at TT    73.1 mW (estimate)
 of it in the SRAMs             55.3 mW (estimate)
-clock network                  7.9 mW
-sequential cells               6.6 mW
-combinational cells            4.2 mW
+clock network                  7.2 mW
+sequential cells               6.2 mW
+combinational cells            4.4 mW
 leakage                        1.6 mW
-workload                       29,600 ns, 2,193 nJ (estimate)
-static IR drop, VDD            0.79%, 5.54 mV (estimate)
-static IR drop, VSS            0.66%, 4.63 mV (estimate)
+workload                       29,600 ns, 2,164 nJ (estimate)
+static IR drop, VDD            0.74%, 5.17 mV (estimate)
+static IR drop, VSS            0.64%, 4.51 mV (estimate)
 =============================  ====================================================
 
 The drop is measured from the M9 straps, each rail held ideal at its 13
@@ -413,31 +414,34 @@ group has a violating endpoint, so every TNS is 0.
 =====  ======  =====  ==========  ==========  ==========  ============
 Mode   Corner  Check  clk_core    clk_host    path delay  asynchronous
 =====  ======  =====  ==========  ==========  ==========  ============
-func   SS      setup  +41.1 ps    +356.9 ps   +82.3 ps    +988.9 ps
-func   SS      hold   +23.7 ps    +45.7 ps    no path     no path
-func   FF      hold   +11.3 ps    +14.8 ps    no path     no path
-shift  SS      setup  +7,297.0    +7,402.7    +442.7 ps   no path
+func   SS      setup  +75.8 ps    +291.4 ps   +220.0 ps   +988.5 ps
+func   SS      hold   +19.6 ps    +46.0 ps    no path     no path
+func   FF      hold   +11.4 ps    +14.3 ps    no path     no path
+shift  SS      setup  +4,933.4    +4,372.8    +474.4 ps   no path
                       ps          ps
-shift  SS      hold   +23.7 ps    +45.7 ps    no path     no path
-shift  FF      hold   +11.3 ps    +14.8 ps    no path     no path
+shift  SS      hold   +19.6 ps    +46.0 ps    no path     no path
+shift  FF      hold   +11.4 ps    +14.3 ps    no path     no path
 =====  ======  =====  ==========  ==========  ==========  ============
 
 The "path delay" group holds the crossings and reset ports under their
-one-period bounds. Paths that start or end at an SRAM are estimates.
-Their worst slack is given in the following table (run H, the same
-reports, section 5), and none of them is the worst of its group.
+one-period bounds. In shift mode the worst setup path of each clock
+group goes into or out of the lockup latch, which is timed from the
+falling edge of clk_host, half a shift period away. Paths that start or
+end at an SRAM are estimates. Their worst slack is given in the
+following table (run H, the same reports, section 5), and none of them
+is the worst of its group.
 
 =====  ======  =====  =============  ================
 Mode   Corner  Check  Into an SRAM   Out of an SRAM
 =====  ======  =====  =============  ================
-func   SS      setup  +156.9 ps      +209.3 ps
-func   SS      hold   +92.2 ps       +141.7 ps
-func   FF      hold   +13.3 ps       +172.4 ps
+func   SS      setup  +176.9 ps      +209.5 ps
+func   SS      hold   +91.6 ps       +154.5 ps
+func   FF      hold   +13.1 ps       +173.3 ps
 =====  ======  =====  =============  ================
 
 These reports time the flow's own final extraction. The sign-off run
-extracts the layout again and gave +46.5 ps for setup (func, SS) and
-+11.4 ps for hold (FF, both modes) (run S, figures ``setup_slack_ns``
+extracts the layout again and gave +82.3 ps for setup (func, SS) and
++11.0 ps for hold (FF, both modes) (run S, figures ``setup_slack_ns``
 and ``hold_slack_ns``).
 
 7.2 Timing views
@@ -459,14 +463,14 @@ where "shift" is the median change of a table value.
 ==========================  ==========================  =========================
 Arc kind                    SS view                     FF view
 ==========================  ==========================  =========================
-setup at inputs             derated, shift +28 to +30   derated, shift +12 ps
+setup at inputs             derated, shift +27 to +29   derated, shift +12 ps
                             ps
-hold at inputs              derated, shift +32 ps       derated, shift +12 ps
+hold at inputs              derated, shift +33 ps       derated, shift +12 ps
 minimum period              derated, +132 ps (1.118     derated, +35 ps (1.057
                             times)                      times)
-minimum pulse width         derated, shift +33 to +34   derated, shift +15 ps
-                            ps
-clock to output, late and   unchanged (0 of 36,587      unchanged (0 of 37,624
+minimum pulse width         derated, shift +32 to +33   derated, shift +13 to +15
+                            ps                          ps
+clock to output, late and   unchanged (0 of 37,530      unchanged (0 of 39,507
 early                       values)                     values)
 clock tree path             unchanged                   unchanged
 ==========================  ==========================  =========================
@@ -486,8 +490,10 @@ are not derated again.
 routed database into ``build/handoff/``, one session for each corner and
 mode, and fails when a view is missing, empty or lacks what the table
 gives. ``manifest.txt`` lists the sha256 sum of every file and names
-the commit and whether the tree had uncommitted changes. Its first
-three lines are comments, so ``grep -v '^#' manifest.txt | sha256sum
+the commit and whether the tree had uncommitted changes (in run H,
+commit 221b000 with 2 paths changed: the routed and clock pictures in
+runs/, which ``make gds`` draws again before the hand-off). Its first three
+lines are comments, so ``grep -v '^#' manifest.txt | sha256sum
 -c`` checks the folder.
 
 ======================  ============================  =============================================
@@ -516,7 +522,7 @@ grade set-up            grade/grade.tcl, grade.mk,    derates by corner, transit
                         grade_setup.py,               clock trunk layers, derived from the kit at
                         liberty_limits.txt            the grade stage, with the script
 clock-layer report      clock_layers.txt              non-leaf clock wire by layer at the final
-                                                      stage (100.00% of 20,403.5 um on M5 to M7 in
+                                                      stage (100.00% of 18,845.2 um on M5 to M7 in
                                                       run H)
 stage figures           final_clocks.txt,             the flow's own clock and slack figures at the
                         final_figures.txt             final stage
@@ -538,17 +544,14 @@ only by estimate.
 ==============================  ==============================================
 Item                            Status
 ==============================  ==============================================
-sign-off                        SIGNOFF OPEN in run S, with the mutation
-                                score open, and the scan chain balance open
-                                among the project's own checks
+sign-off                        SIGNOFF PASS in run S. The testbench lets 4
+                                of 30 mutants and 4 of 20 control mutants
+                                survive (86.7% and 80.0% caught)
 SRAM layout                     none in the kit's abstracts, so DRC and LVS
                                 take the SRAMs as their LEF pins
 SRAM timing and power           typical-only views, so every figure on an
                                 SRAM path, the power and the IR drop are
                                 estimates
-scan chains                     the build of run H predates the lockup-latch
-                                stitching of section 5.2, so its netlist and
-                                shift figures hold the earlier chains
 capture and at-speed test       no capture mode is timed, and no test patterns
                                 or fault coverage are part of the hand-off
 typical corner                  timed in run S, but no TT Liberty view is
@@ -569,5 +572,9 @@ IR drop                         static only, with ideal supplies at the M9
                                 straps, and no dynamic drop or current
                                 density limit is checked
 equivalence                     the routed netlist is proven equal with
-                                scan_en and test_mode at 0 only (run S)
+                                scan_en and test_mode at 0 only, so the
+                                scan_out ports are not compared, and 21 of
+                                83,677 compare points against the RTL rest
+                                on 64 random runs of 20,000 cycles instead
+                                of a proof (run S)
 ==============================  ==============================================
