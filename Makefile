@@ -54,6 +54,7 @@ CI_DIR    = build/ci
 LAYOUT_DIR  = build/layout
 HANDOFF_DIR = build/handoff
 SIGNOFF_DIR = build/signoff_full
+PICTURE_DIR = build/pictures
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 GRADE_TCL     = $(GRADE_DIR)/grade.tcl
@@ -142,7 +143,8 @@ FORCE:
 # ----------------------------------------------------------------------
 
 .PHONY: all grade synth floorplan global_place place cts grt route gds handoff \
-        signoff signoff-run own-checks ci-flow check-floorplan clean-flow clean-layout versions
+        signoff signoff-run own-checks ci-flow check-floorplan clean-flow clean-layout versions \
+        record-pictures
 
 all: gds
 
@@ -150,15 +152,22 @@ grade: $(GRADE_TCL)
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/$(DESIGN_NAME)_floorplan.def
 global_place: $(PLACE_DIR)/$(DESIGN_NAME)_global.def
-place: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def runs/$(DESIGN_NAME)_placed.png
+place: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png
 cts: $(LAYOUT_DIR)/$(DESIGN_NAME)_cts.def
 grt: $(LAYOUT_DIR)/$(DESIGN_NAME)_grt.def
 route: $(LAYOUT_DIR)/$(DESIGN_NAME)_route.def
-gds: $(LAYOUT_DIR)/final.gds runs/$(DESIGN_NAME)_routed.png
+gds: $(LAYOUT_DIR)/final.gds $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 versions:
 	$(TOOL_VERSIONS)
+
+# The pictures are drawn into the build folder, so that a build leaves
+# the checkout as it was. A run record takes them into runs/ by this
+# target alone.
+record-pictures: $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
+	cp $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png \
+	  $(PICTURE_DIR)/$(DESIGN_NAME)_clock.png runs/
 
 # ----------------------------------------------------------------------
 # Grade set-up
@@ -227,7 +236,8 @@ $(PLACE_DIR)/$(DESIGN_NAME)_placed.def: $(STAMP_DIR)/place.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	DB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR) flow/write_def.tcl 2>&1 | tee $(PLACE_DIR)/write_def_placed.log
 
-runs/$(DESIGN_NAME)_placed.png: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def flow/picture.tcl
+$(PICTURE_DIR)/$(DESIGN_NAME)_placed.png: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def flow/picture.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) MACRO_NAMES="$(MACROS)" DEF_FILE=$< IMAGE_FILE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 
@@ -305,9 +315,10 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/final.hash
 	cp $(ORFS_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 
-runs/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_clock.png &: $(LAYOUT_DIR)/final.def flow/picture_routed.tcl
+$(PICTURE_DIR)/$(DESIGN_NAME)_routed.png $(PICTURE_DIR)/$(DESIGN_NAME)_clock.png &: $(LAYOUT_DIR)/final.def flow/picture_routed.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) MACRO_NAMES="$(MACROS)" DEF_FILE=$< \
-	  IMAGE_FILE=runs/$(DESIGN_NAME)_routed.png CLOCK_IMAGE_FILE=runs/$(DESIGN_NAME)_clock.png \
+	  IMAGE_FILE=$(PICTURE_DIR)/$(DESIGN_NAME)_routed.png CLOCK_IMAGE_FILE=$(PICTURE_DIR)/$(DESIGN_NAME)_clock.png \
 	  openroad -no_splash -exit flow/picture_routed.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 
 # ----------------------------------------------------------------------
@@ -468,7 +479,8 @@ own-checks:
 	! grep -q '^own check failed' $(OWN_CHECKS_LOG)
 
 clean-flow:
-	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
+	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) \
+	  $(PICTURE_DIR) $(ECO_DIR)
 include ci.mk
 include tools/checks.mk
 include scripts/checks.mk
