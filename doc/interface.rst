@@ -513,7 +513,8 @@ code SIZE is passed through in full.
 ---------------
 
 Every slice ends with one status beat (tlast set, tkeep all ones).
-An out-of-order packet (section 2.2) also gets one.
+An out-of-order packet (section 2.2) also gets one. The following table
+gives the fields of the beat, each unsigned and little-endian.
 
 ========== =================================================================
 Byte       Field
@@ -524,8 +525,17 @@ Byte       Field
 4          code
 5 to 7     zero
 8 to 11    record_counter, low 32 bits (0 when not parsed)
-12 to 31   zero
+12 to 15   bases: the sum of RL over the records that bytes 2 to 3 count
+16 to 31   zero
 ========== =================================================================
+
+The bases field is 0 on a raw slice's status beat and on a PROTOCOL
+beat. On a HOST_RESET or CORE_RESET beat it sums the records that the
+beat counts, so a record cut by a reset is counted in neither figure. It never
+exceeds 2,048, the specification's block limit. The field is new in
+release 1.1, and release 1.0 sends 0 in bytes 12 to 15.
+
+The code byte takes the values in the following table.
 
 ====== =========== ========================================================
 Code   Name        Meaning

@@ -165,45 +165,77 @@ bytes it needs no more than 1.4 bytes a cycle on average.
 
 A rANS order-1 block is decoded in four quarters at once, with state j
 writing the j-th quarter (cdec_slice interface datasheet, section 2.7).
-The assembler reads the block in record order, quarter 0 first. Quarters
-1 to 3 are therefore held whole until the assembler reaches them, and
-only quarter 0 drains while the block decodes.
+The assembler reads the block in record order, quarter 0 first, and
+starts a record only when all of its RL bytes (at most 255) are written
+in both series buffers. Quarters 1 to 3 are therefore held whole until
+the assembler reaches them, and only quarter 0 drains while the block
+decodes.
 
-A lane's series buffer is a pool of 16 pages of 16 words (128 bytes). A
-quarter takes a page when it needs one, and a page returns to the pool
-when the assembler has read past it. When no page is free the lane
-stalls, all four states together. It can always resume as long as
-quarter 0 has the pages that the assembler needs to finish the record it
-is reading. A record's series holds at most 255 bytes (RL), which spans
-at most three pages from any start within a page (127 + 255 = 382 bytes,
-below 384).
+A lane's series buffer is a pool of 16 pages of 16 words of 8 bytes (128
+bytes), which fills the 256 x 64 macro. The lane writes one word at a
+time, and a word that opens a page takes a free one. The buffer accepts
+a word only while at least one page is free, whether or not the word
+opens a page. When the pool is empty the lane therefore stalls, all four
+states together, because the word that waits for the pool blocks the
+next full word, whose state then cannot take its step, and the states
+take their steps in a fixed turn. The buffer's reader fetches words into
+a queue of four words ahead of the assembler, and a page returns to the
+pool when the reader fetches the last word that the page holds. For a
+full page that is once the assembler has taken 96 of its 128 bytes. The
+pages that a block still holds return at its release.
 
-Quarter 3 also holds the last N - 4Q bytes of a block of N symbols (Q =
-floor(N / 4)). The following table gives the pages that quarters 1 to 3
-hold at the end of decoding, around the limit.
+Quarters 0 to 2 hold Q = floor(N / 4) bytes of a block of N symbols,
+and quarter 3 also holds the last N - 4Q. A quarter takes one page for
+every 128 bytes or part of them, and each block's page list has room for
+four pages in each of quarters 0 to 2 and a fifth in quarter 3. The
+following table gives the pages around the limit.
 
-============  ==================  ===============  ====================
-Block (N)     Quarters 1 to 3     Pages held       Pages for quarter 0
-============  ==================  ===============  ====================
-2,044         511, 511, 511       12               4
-2,047         511, 511, 514       13               3
-2,048         512, 512, 512       12               4
-2,051         512, 512, 515       13               3
-2,052         513, 513, 513       15               1
-============  ==================  ===============  ====================
+============  ==================  ==================  ===========
+Block (N)     Bytes in quarters   Pages of quarters   Pages taken
+              0 to 2, and 3       0 to 2, and 3
+============  ==================  ==================  ===========
+2,043         510, 513            4, 5                17
+2,044         511, 511            4, 4                16
+2,047         511, 514            4, 5                17
+2,048         512, 512            4, 4                16
+============  ==================  ==================  ===========
 
-Blocks up to 2,051 symbols leave quarter 0 at least three pages and
-decode without deadlock. From 2,052 symbols on, quarter 0 can be left
-with one page, and the lane can wait for a page that only the end of the
-assembler's current record would free. The specification sets the limit
-at 2,048 symbols, the pool's capacity in bytes, and a larger block makes
-the slice undecodable with code BLOCK. At this limit a slice holds at
-most 13 records of 150 bases.
+A block of 2,048 symbols takes all 16 pages of the pool. Blocks of
+2,043, 2,046 and 2,047 symbols take 17, the most of any block up to the
+limit, and the fifth page of quarter 3 is then one that quarter 0 has
+returned.
+
+A deadlock needs the lane to wait for a page while the assembler waits
+for a record of the same lane. The lane then writes nothing, so the
+reader has the macro's single port to itself and holds the four words
+from the record's first byte on. For a record that starts in quarter 0,
+fewer than RL bytes are written in block order from its first byte, so
+quarter 0 holds at most 254 bytes from that byte on. The first page that
+is still held begins at most 95 bytes before that byte, because a full
+page of which the assembler has taken 96 bytes has returned. Quarter 0
+therefore holds at most 95 + 254 = 349 bytes from the start of a page,
+in ceil(349 / 128) = 3 pages. Quarters 1 and 2 hold at most 512 bytes,
+in 4 pages each. Quarter 3 holds at most 4 pages as well, because only
+the block's last word can open its fifth, and after that word the lane
+has nothing left to write. That makes at most 3 + 4 + 4 + 4 = 15 pages,
+so one of the 16 is free and the lane does not wait. A record that
+starts in a later quarter leaves fewer pages held, because the quarters
+before it have returned theirs. Both series of a record hold RL bytes,
+so the record starts at the same byte in both blocks and the count holds
+for each lane alone. No block up to 2,048 symbols can deadlock, and a
+block of 2,048 symbols has one page to spare.
+
+The specification sets the limit at 2,048 symbols, the pool's capacity
+in bytes (16 x 128). A block whose raw_size is above 2048 makes the
+slice undecodable with code BLOCK, and the testbench decodes a block of
+2,048 symbols and sends one of 2,049 raw (section 12.2). At this limit a
+slice holds at most 13 records of 150 bases.
 
 A lane can start the next block while the assembler drains the previous
-one, and a pool then holds two blocks at most. The assembler drains the
-older block without help from the lane, and the analysis above then
-holds for the newer one.
+one, and a pool then holds two blocks at most. The older block is
+written whole, and the assembler drains it without help from the lane.
+Its pages return as they are read and the rest at its release, so the
+newer block waits at most until then, and the count above holds for it.
 
 3.4 Lane tables
 ---------------
@@ -367,6 +399,58 @@ cdec_huffman limit store     1,216       Limits of all eight tables. One table d
                                          time, and the store lets a table switch take one
                                          cycle.
 ===========================  ==========  ====================================================
+
+4.3 Status beats
+----------------
+
+Status beats come from two units. The assembler builds every normal
+status beat and every HOST_RESET beat: those of the open-slice entries,
+which it sends again after a host reset, and the one of the slice that
+the reset cuts. Its abort walk visits the beats that the reset loses
+from the FIFO and corrects the record count of each open entry and of
+the cut slice for the record ends among them. The output stage builds
+only the CORE_RESET beat, from its own count of the records that it has
+loaded from the FIFO. Release 1.1 adds the base count, the sum of RL
+over the records that the beat counts, in bytes 12 to 15 (cdec_slice
+interface datasheet, section 5.4). Release 1.0 sends 0 there. The base
+count follows the record count in both units, as the following table
+gives.
+
+===========================  ============  ================================================
+Status beat                  Unit          Record count and base count
+===========================  ============  ================================================
+OK or DECODE                 assembler     A record and its RL count when its last beat
+                                           is pushed into the FIFO.
+HOST_RESET of an open slice  assembler     The open entry copies both counts from the
+                                           slice's own status beat. The abort walk then
+                                           takes off each record that ends in a beat lost
+                                           from the FIFO, with its RL.
+HOST_RESET of the cut slice  assembler     As for OK, and the abort walk takes off each
+                                           record that ends in a lost beat, with its RL.
+CORE_RESET                   output stage  A record and its RL count when its last beat
+                                           is loaded from the FIFO into the output
+                                           register.
+raw slice or PROTOCOL        assembler     Both counts are 0.
+===========================  ============  ================================================
+
+Each record's RL is latched when its header loads (into the assembler's
+output register, or into the output stage from the FIFO), and it is
+added at exactly the event that counts the record. The sum can't take
+the RL that the record walk shows at that event, because the walk
+decodes the next record's RL while the last beat of the present one can
+still wait for room in the FIFO. For the abort walk the assembler keeps
+the RL of every record end still in the FIFO, one for each of its eight
+entries, and subtracts it with the record. A record cut by a reset is
+therefore counted in neither figure. The output stage reads RL from byte
+8 of the header beat in the FIFO, so the count needs no crossing of its
+own.
+
+In release 1.1 the base count is 12 bits wide in both units. A record
+starts only when the bases block still holds its RL bytes, and that
+block's raw_size is at most 2048 (code BLOCK above it, section 3.3), so
+the sum never exceeds 2,048 (2^11) and 12 bits hold it. Bits 12 to 31
+of the field are 0 in this design. The field is 32 bits wide so that a
+derivative with larger blocks keeps the layout.
 
 5 Decode loops
 ==============
