@@ -76,6 +76,13 @@ PNR_GRT_HOOKS      = tools/grt_pre.tcl
 ORFS_GRT_TOOL_ARGS = PRE_GLOBAL_ROUTE_TCL=$(abspath tools/grt_pre.tcl) \
                      CLOCK_TRUNK_LAYERS=$(GRADE_CLOCK_TRUNK_LAYERS)
 
+# The ECO's route step finds the nets whose wiring the edits broke by
+# the layout tool's own wiring check, and holds the clock trunks as the
+# flow's global route does.
+ECO_ROUTE_HOOKS    = tools/eco_wiring.tcl tools/grt_pre.tcl
+ECO_ROUTE_TOOL_ARGS = ECO_WIRING_TCL=$(abspath tools/eco_wiring.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/grt_pre.tcl) \
+                      CLOCK_TRUNK_LAYERS=$(GRADE_CLOCK_TRUNK_LAYERS)
+
 PNR_COMMAND = $(PNR_EXE) -no_splash -exit
 
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
