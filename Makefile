@@ -54,6 +54,7 @@ CI_DIR    = build/ci
 LAYOUT_DIR  = build/layout
 HANDOFF_DIR = build/handoff
 SIGNOFF_DIR = build/signoff_full
+ECO_SIGNOFF_DIR = build/signoff_eco
 PICTURE_DIR = build/pictures
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -129,7 +130,7 @@ config_sections = $(shell awk -v pattern='^($(1))$$' \
 # input's content changes, never for its date alone. A stage whose
 # database has gone loses its stamp, so that it is redone as well.
 define write_stamp
-	@mkdir -p $(STAMP_DIR)
+	@mkdir -p $(@D)
 	@printf '%s\n' '$(subst ','\'',$(2))' > $@.settings
 	@sha256sum $(1) $@.settings | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp $(notdir $@) changed"; fi
@@ -168,6 +169,10 @@ versions:
 record-pictures: $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
 	cp $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png \
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_clock.png runs/
+
+# The own checks of the ECO's build run with CHECK_ONLY set, so that its
+# built files are taken as they are and no rule of either layout runs.
+ifeq ($(CHECK_ONLY),)
 
 # ----------------------------------------------------------------------
 # Grade set-up
@@ -321,6 +326,8 @@ $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png $(PICTURE_DIR)/$(DESIGN_NAME)_clock.png
 	  IMAGE_FILE=$(PICTURE_DIR)/$(DESIGN_NAME)_routed.png CLOCK_IMAGE_FILE=$(PICTURE_DIR)/$(DESIGN_NAME)_clock.png \
 	  openroad -no_splash -exit flow/picture_routed.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 
+endif
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -443,22 +450,176 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/handoff.hash
 	mv $(HANDOFF_WORK)/manifest.txt $@
 
 # ----------------------------------------------------------------------
+# Release 1.1: ECO on the released routed database
+# ----------------------------------------------------------------------
+
+# The patches of eco/ apply to copies of the RTL, model, bench and cases;
+# the patched model then writes the cases again. Release 1.0's files stay
+# as they are.
+ECO_DIR         = build/eco
+ECO_SRC         = $(ECO_DIR)/src
+ECO_STAMPS      = $(ECO_DIR)/stamps
+ECO_PATCHES     = eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPIED      = rtl model tb tests
+ECO_SYNTH_DIR   = $(ECO_DIR)/synth
+ECO_NETLIST     = $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_PATCH_DIR   = $(ECO_DIR)/patch
+ECO_DB_DIR      = $(ECO_DIR)/db
+ECO_LAYOUT_DIR  = $(ECO_DIR)/layout
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
+ECO_RESULTS     = $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/eco
+ECO_LOGS        = $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/eco
+ECO_CASES       = $(ECO_SRC)/tests/cases
+
+# The patched generator writes the cases into the copy it stands in.
+ECO_CASE_COMMAND = python3 model/gen_cases.py > gen_cases.log
+
+.PHONY: eco eco-sources eco-synth eco-handoff eco-signoff-run eco-own-checks
+
+ifeq ($(CHECK_ONLY),)
+
+eco: $(ECO_LAYOUT_DIR)/final.gds $(PICTURE_DIR)/$(DESIGN_NAME)_eco_region.png
+eco-sources: $(ECO_SRC)/sources.done
+
+$(ECO_STAMPS)/sources.hash: FORCE
+	$(call write_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_COPIED))
+
+$(ECO_SRC)/sources.done: $(ECO_STAMPS)/sources.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	cd $(ECO_SRC) && $(ECO_CASE_COMMAND)
+	touch $@
+
+# Synthesis of the patched RTL, with the release's script and settings.
+eco-synth: $(ECO_SRC)/sources.done $(GRADE_TCL)
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  STAMP_DIR=$(ECO_STAMPS) -o $(GRADE_TCL) -o $(GRADE_MK)
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_NETLIST): eco-synth
+endif
+
+# Step 2: the changed registers' cones and the gates that they leave dead.
+ECO_LEFS = $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+           $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+
+$(ECO_STAMPS)/cones.hash: $(ECO_NETLIST) $(LAYOUT_DIR)/final.def FORCE
+	$(call write_stamp,$(ECO_NETLIST) $(SYNTH_NETLIST) $(ORFS_RESULTS)/6_final.v scripts/eco_patch.py flow/eco_cones.tcl,$(ECO_LEFS))
+
+$(ECO_DB_DIR)/eco_2_cones.odb: $(ECO_STAMPS)/cones.hash
+	mkdir -p $(ECO_PATCH_DIR) $(ECO_DB_DIR)
+	python3 scripts/eco_patch.py --released $(SYNTH_NETLIST) --patched $(ECO_NETLIST) \
+	  --layout $(ORFS_RESULTS)/6_final.v --lef $(ECO_LEFS) --edits $(ECO_PATCH_DIR)/edits.tcl \
+	  --flops $(ECO_PATCH_DIR)/new_flops.txt --report $(ECO_PATCH_DIR)/report.txt
+	START_DB=$(ORFS_RESULTS)/6_final.odb EDITS_FILE=$(ECO_PATCH_DIR)/edits.tcl \
+	  NEW_CELLS_FILE=$(ECO_PATCH_DIR)/new_cells.txt REMOVED_CELLS_FILE=$(ECO_PATCH_DIR)/removed_cells.txt \
+	  OUT_DB=$@ $(PNR) flow/eco_cones.tcl 2>&1 | tee $(ECO_DB_DIR)/eco_2_cones.log
+
+# Steps 3 to 6 on the layout tool, each from the database of the step
+# before, with the released constraints and both corners. Repair takes
+# the flow's margins, and fill the platform's fill cells in all three
+# flavours.
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_SESSION = NUM_THREADS=$(NUM_THREADS) KIT_DIR=$(KIT_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" \
+  FAST_LIB_FILES="$(FAST_LIBS)" ECO_SDC=$(ORFS_RESULTS)/6_final.sdc \
+  ECO_NEW_INSTANCES=$(ECO_PATCH_DIR)/new_cells.txt ECO_NEW_FLOPS=$(ECO_PATCH_DIR)/new_flops.txt \
+  ECO_CLOCK_CHANGES=$(ECO_DB_DIR)/clock_changes.txt ECO_FILL_FILE=$(ECO_DB_DIR)/fill_cells.txt
+
+ECO_ROUTE_SETTINGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' FILL_CELLS="$(ECO_FILL_CELLS)" \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  MIN_CLK_ROUTING_LAYER=$(firstword $(subst -, ,$(GRADE_CLOCK_TRUNK_LAYERS))) \
+  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10 TNS_END_PERCENT=100 MAX_SLEW_PS=75 \
+  ECO_OUT_SDC=$(ECO_DB_DIR)/eco_6_route.sdc ECO_ROUTE_DRC=$(ECO_DB_DIR)/eco_6_route_drc.rpt \
+  $(ECO_ROUTE_TOOL_ARGS)
+
+# $(1) step, $(2) script, $(3) database before, $(4) more settings
+define eco_step
+$(ECO_STAMPS)/$(1).hash: $(3) FORCE
+	$$(call write_stamp,$(3) $(2) flow/eco_common.tcl $(ECO_ROUTE_HOOKS),$(4))
+
+$(ECO_DB_DIR)/$(1).odb: $(ECO_STAMPS)/$(1).hash
+	$$(ECO_SESSION) ECO_IN_DB=$(3) ECO_OUT_DB=$$@ $(4) $$(PNR) $(2) 2>&1 | tee $(ECO_DB_DIR)/$(1).log
+endef
+
+$(eval $(call eco_step,eco_3_place,flow/eco_place.tcl,$(ECO_DB_DIR)/eco_2_cones.odb,))
+$(eval $(call eco_step,eco_4_clock,flow/eco_clock.tcl,$(ECO_DB_DIR)/eco_3_place.odb,))
+$(eval $(call eco_step,eco_5_scan,flow/eco_scan.tcl,$(ECO_DB_DIR)/eco_4_clock.odb,\
+  ECO_SCAN_REPORT=$(ECO_DB_DIR)/scan_chains.txt))
+$(eval $(call eco_step,eco_6_route,flow/eco_route.tcl,$(ECO_DB_DIR)/eco_5_scan.odb,$(ECO_ROUTE_SETTINGS)))
+
+# Step 7: the stock flow's final report and GDS merge on the ECO's
+# database, as the flow variant eco. Its finishing stage copies the
+# routed database to the filled one, so the ECO's database stands as
+# both.
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds &: $(ECO_DB_DIR)/eco_6_route.odb
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_LAYOUT_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
+	for stage in 5_route 6_1_fill; do \
+	  cp $< $(ECO_RESULTS)/$$stage.odb; \
+	  cp $(ECO_DB_DIR)/eco_6_route.sdc $(ECO_RESULTS)/$$stage.sdc; \
+	done
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	sed -n '/^Stage figures/,/^End of stage figures/p' $(ECO_LOGS)/6_report.log > $(ECO_LAYOUT_DIR)/final_figures.txt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=$(ECO_RESULTS)/6_final.spef \
+	  > $(ECO_LAYOUT_DIR)/final_clocks.txt.log 2>&1
+	sed -n '/^Clock figures/,/^End of clock figures/p' $(ECO_LAYOUT_DIR)/final_clocks.txt.log > $(ECO_LAYOUT_DIR)/final_clocks.txt
+	python3 scripts/clock_layers.py --def $(ECO_RESULTS)/6_final.def --layers $(GRADE_CLOCK_TRUNK_LAYERS) \
+	  | tee $(ECO_LAYOUT_DIR)/clock_layers.txt
+	cp $(ECO_DB_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/scan_chains.txt
+	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT_DIR)/final.def
+	ln -sfn final.def $(ECO_LAYOUT_DIR)/$(DESIGN_NAME)_placed.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT_DIR)/final.gds
+
+$(PICTURE_DIR)/$(DESIGN_NAME)_eco_region.png: $(ECO_LAYOUT_DIR)/final.def flow/picture_eco.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) MACRO_NAMES="$(MACROS)" DEF_FILE=$< \
+	  NEW_CELLS_FILE=$(ECO_PATCH_DIR)/new_cells.txt IMAGE_FILE=$@ \
+	  openroad -gui -no_splash flow/picture_eco.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/picture.log
+
+endif
+
+# The hand-off and the own checks of the ECO's build: the release's
+# recipes on the ECO's folders, with its built files taken as they are.
+ECO_BUILD_VARIABLES = CHECK_ONLY=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  ORFS_RESULTS=$(ECO_RESULTS) STAMP_DIR=$(ECO_STAMPS) SYNTH_NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+  RTL_DIR=$(ECO_SRC)/rtl PLACE_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+  LAYOUT_CHECK_DIR=$(ECO_DIR)/checks/layout OWN_CHECKS_LOG=$(ECO_DIR)/own_checks.log \
+  SCAN_CHAIN_LIST=$(ECO_LAYOUT_DIR)/scan_chains.txt
+
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO_BUILD_VARIABLES)
+
+eco-own-checks: eco
+	$(MAKE) --no-print-directory own-checks $(ECO_BUILD_VARIABLES)
+
+eco-signoff-run: eco
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_DIR) 2>&1 \
+	  | tee $(ECO_SIGNOFF_DIR).log
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every stage again from the committed files, then the whole sign-off
-# run, one at a time on this machine. The run writes its figures to
-# runs/signoff.csv, which is committed with its record. Four jobs fit
-# the machine's memory once the RTL reads without full-width shifters
-# (runs/runs.rst gives the peak).
+# Every stage of both releases again from the committed files, then the
+# whole sign-off run and the own checks of each, one run at a time on
+# this machine. Each run writes its figures to runs/signoff.csv, which is
+# committed with its record. Four jobs fit the machine's memory once the
+# RTL reads without full-width shifters (runs/runs.rst gives the peak).
 SIGNOFF_JOBS = 4
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
+	$(MAKE) eco eco-handoff
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 signoff-run:

@@ -58,33 +58,28 @@ Release 1.1: the slice's base count in status beat bytes 12 to 15, in the assemb
      logic [31:0] counter_q;
      logic [3:0]  index_q;
      logic        undecoded_q;
-@@ -359,14 +380,17 @@
-     always_ff @(posedge open_clk) begin
-       if (rst) begin
-         records_q   <= '0;
-+        bases_q     <= '0;
-         counter_q   <= '0;
-         index_q     <= '0;
-         undecoded_q <= 1'b0;
-       end else if (entry_walk) begin
-         records_q <= records_q - 16'd1;
-+        bases_q   <= bases_q - {4'd0, walk_rl};
-       end else begin
-         if (entry_new) begin
-           records_q   <= out_tdata[31:16];
-+          bases_q     <= out_tdata[107:96];
-           counter_q   <= out_tdata[95:64];
-           undecoded_q <= out_tuser[3];
-         end
-@@ -375,6 +399,7 @@
+@@ -374,7 +395,20 @@
+       end
      end
  
++    // The entry's base count loads on the free-running clock, so that the
++    // ECO adds no sinks behind the entry's clock gate.
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        bases_q <= '0;
++      end else if (entry_walk) begin
++        bases_q <= bases_q - {4'd0, walk_rl};
++      end else if (entry_new) begin
++        bases_q <= out_tdata[107:96];
++      end
++    end
++
      assign open_records[i]   = records_q;
 +    assign open_bases[i]     = bases_q;
      assign open_counter[i]   = counter_q;
      assign open_index[i]     = index_q;
      assign open_undecoded[i] = undecoded_q;
-@@ -755,6 +780,7 @@
+@@ -755,6 +789,7 @@
        full_data[31:16] = open_records[resend_pointer];
        full_data[39:32] = {4'd0, CODE_HOST_RESET};
        full_data[95:64] = open_counter[resend_pointer];
@@ -92,7 +87,7 @@ Release 1.1: the slice's base count in status beat bytes 12 to 15, in the assemb
        full_user        = {4'd0, open_undecoded[resend_pointer], 1'b0, TYPE_STATUS};
        full_slice       = resend_slice;
        full_counter     = open_counter[resend_pointer];
-@@ -763,12 +789,14 @@
+@@ -763,12 +798,14 @@
        full_data[31:16] = records_sent;
        full_data[39:32] = {4'd0, CODE_HOST_RESET};
        full_data[95:64] = context_counter;
@@ -107,7 +102,7 @@ Release 1.1: the slice's base count in status beat bytes 12 to 15, in the assemb
        if (status_code >= 4'd1 && status_code <= CODE_MALFORMED) begin
          full_user = {4'd0, 1'b1, 1'b0, TYPE_STATUS};
        end
-@@ -838,6 +866,16 @@
+@@ -838,6 +875,16 @@
      end
    end
  
@@ -124,7 +119,7 @@ Release 1.1: the slice's base count in status beat bytes 12 to 15, in the assemb
    // ====================================================================
    // Slice sequence
    // ====================================================================
-@@ -849,6 +887,7 @@
+@@ -849,6 +896,7 @@
        fp_index       <= '0;
        record_index   <= '0;
        records_sent <= '0;
@@ -132,7 +127,7 @@ Release 1.1: the slice's base count in status beat bytes 12 to 15, in the assemb
        series_quals   <= 1'b0;
        series_left    <= '0;
        fill_pos       <= '0;
-@@ -867,8 +906,10 @@
+@@ -867,8 +915,10 @@
  
        if (push & out_tlast & (out_tuser[1:0] == TYPE_RECORD)) begin
          records_sent <= records_sent + 16'd1;
@@ -143,7 +138,7 @@ Release 1.1: the slice's base count in status beat bytes 12 to 15, in the assemb
        end
  
        if (take_fire) begin
-@@ -891,6 +932,7 @@
+@@ -891,6 +941,7 @@
              if (take_slice) begin
                record_index   <= '0;
                records_sent <= '0;

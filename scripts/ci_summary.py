@@ -6,7 +6,7 @@
 import sys
 from pathlib import Path
 
-STEPS = ["model", "function", "layout", "equiv"]
+STEPS = ["model", "function", "function_eco", "layout", "equiv"]
 
 folder = Path(sys.argv[1])
 passed = []
