@@ -605,20 +605,28 @@ eco-signoff-run: eco
 # ----------------------------------------------------------------------
 
 # Every stage of both releases again from the committed files, then the
-# whole sign-off run and the own checks of each, one run at a time on
-# this machine. Each run writes its figures to runs/signoff.csv, which is
-# committed with its record. Four jobs fit the machine's memory once the
-# RTL reads without full-width shifters (runs/runs.rst gives the peak).
-SIGNOFF_JOBS = 4
+# whole sign-off run and the own checks of each. Each run writes its
+# figures to runs/signoff.csv, which is committed with its record. The
+# two runs go side by side on four jobs each, the second 20 minutes
+# after the first: one run's memory peaks at about 24 GB for a few
+# minutes in its first 40 and stays near 11 GB after (runs/runs.rst),
+# so the machine's 47 GB holds both.
+SIGNOFF_JOBS     = 4
+SIGNOFF_STAGGER_S = 1200
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
 	$(MAKE) eco eco-handoff
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) own-checks || status=1; \
+	{ $(MAKE) signoff-run > build/signoff_run.log 2>&1 || echo failed > build/signoff_run.status; } & \
+	release_job=$$!; \
+	sleep $(SIGNOFF_STAGGER_S); \
 	$(MAKE) eco-signoff-run || status=1; \
+	wait $$release_job; \
+	cat build/signoff_run.log; \
+	test ! -e build/signoff_run.status || status=1; \
+	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 

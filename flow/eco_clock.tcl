@@ -574,6 +574,51 @@ if {[dict size $resized] > 0 || [llength $added_gates] > 0} {
   legalize_new_cells "driver resizing"
 }
 
+# A leaf still over the limit gives all its new sinks to a new leaf
+# buffer of its driver's cell on the same parent net, placed among them,
+# as the tree builder places its leaves. Only new cells make way.
+set added_buffers {}
+estimate_parasitics -placement
+foreach name [lsort [dict keys $added]] {
+  set net [$block findNet $name]
+  if {[leaf_slew $net] <= $clock_slew_limit} continue
+  set members [dict get $added $name]
+  if {[llength $members] == 0} continue
+  set driver [[$net getFirstOutput] getInst]
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set index [llength $added_buffers]
+  set buffer_name "eco_clkbuf_${index}_[string map {clknet_ {}} $name]"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+  set leaf [odb::dbNet_create $block "eco_clknet_${index}_[string map {clknet_ {}} $name]"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $leaf
+    }
+  }
+  lassign [centroid_of [lmap member $members {$block findInst $member}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set new_names $buffer_name 1
+  dict set sinks_before [$leaf getName] 0
+  dict set slew_before [$leaf getName] 0.0
+  foreach member $members {
+    set flop [$block findInst $member]
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $leaf
+  }
+  dict set added [$leaf getName] $members
+  dict set added $name {}
+  lappend added_buffers [list $buffer_name [[$input getNet] getName] [$leaf getName]]
+  puts "Leaf buffer $buffer_name takes [llength $members] new sinks of $name"
+}
+if {[llength $added_buffers] > 0} {
+  global_connect
+  legalize_new_cells "leaf buffers"
+}
+
 # A driver whose leaf kept none of its new sinks goes back to its size.
 dict for {name old_master} $resized {
   set inst [$block findInst $name]
@@ -647,8 +692,11 @@ foreach port {clk_core clk_host} {
 set gate_lines [lmap record $added_gates {
   format "gate %s %s %s %s" [lindex $record 0] [[[eco_find_inst $block [lindex $record 0]] getMaster] getName] {*}[lrange $record 1 2]
 }]
-eco_write_lines $::env(ECO_CLOCK_CHANGES) [concat $leaf_lines $sink_lines $resized_lines $gate_lines]
-puts [format "Clock ECO: %d sinks added on %d leaf nets, %d drivers resized, %d clock gates added, %d leaf nets over %.0f ps" \
-  [llength $sink_lines] [llength $leaf_lines] [llength $resized_lines] [llength $added_gates] $over_limit $clock_slew_limit]
+set buffer_lines [lmap record $added_buffers {
+  format "buffer %s %s %s %s" [lindex $record 0] [[[$block findInst [lindex $record 0]] getMaster] getName] {*}[lrange $record 1 2]
+}]
+eco_write_lines $::env(ECO_CLOCK_CHANGES) [concat $leaf_lines $sink_lines $resized_lines $gate_lines $buffer_lines]
+puts [format "Clock ECO: %d sinks added on %d leaf nets, %d drivers resized, %d clock gates and %d leaf buffers added, %d leaf nets over %.0f ps" \
+  [llength $sink_lines] [llength $leaf_lines] [llength $resized_lines] [llength $added_gates] [llength $added_buffers] $over_limit $clock_slew_limit]
 
 write_db $::env(ECO_OUT_DB)

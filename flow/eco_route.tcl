@@ -67,7 +67,7 @@ foreach name [eco_read_list $::env(ECO_NEW_INSTANCES)] {
 }
 set resized {}
 foreach line [eco_read_list $::env(ECO_CLOCK_CHANGES)] {
-  if {[lindex $line 0] eq "resized"} {
+  if {[lindex $line 0] in {resized buffer}} {
     lappend resized [$block findInst [lindex $line 1]]
   }
 }
@@ -164,14 +164,30 @@ proc leaf_clock_and_sinks {net} {
   list $key $sinks
 }
 
+# Tree buffers, inverters and clock gates are loads of a branch, not of
+# a leaf.
+proc is_tree_load {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && (![$master isSequential] || [string match ICG* [$master getName]])}
+}
+
 # Free-running leaves of a clock port, by the tree builder's names, with
-# a buffer as driver.
+# a buffer as driver and registers alone as loads. Some nets of leaf
+# names drive further leaf buffers, and a sink there would be early.
 proc free_leaf_names {block port} {
   set names {}
   foreach net [$block getNets] {
     if {![string match "clknet_leaf_*_$port" [$net getName]]} continue
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_tree_load [$iterm getInst]]} {
+        set registers_only 0
+        break
+      }
+    }
+    if {$registers_only} {
       lappend names [$net getName]
     }
   }
@@ -362,71 +378,10 @@ for {set attempt 1} {1} {incr attempt} {
 
 balance_leaves "route" 4 56.0 46.0
 
-# A leaf that took sinks after the repair is later by a few ps, which
-# reaches hold on the paths into it, and the extracted wires can take a
-# new net over its slew limit. One more round of repair on the extracted
-# parasitics mends them, under the same locks, and its buffers are
-# routed.
-extract_and_read
-set held_cells {}
-dict for {name record} $unchanged {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-  if {[$net getSigType] eq "CLOCK" || ![dict exists $changed [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-eco_lock_cells $block $unchanged
-set before_repair [dict create]
-foreach inst [$block getInsts] {
-  dict set before_repair [$inst getName] 1
-}
-repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before_repair [$inst getName]]} {
-    lappend hold_cells $inst
-  }
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-detailed_placement
-check_placement
-eco_restore_status $block $unchanged
-eco_check_unmoved $block $unchanged "ECO repair after the route" 1
-# Repair may also have resized and so moved new cells: every cell that
-# is not a start cell has its nets routed again.
-set hold_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $unchanged [$inst getName]] || [[$inst getMaster] isFiller]} continue
-  foreach net [signal_nets $inst] {
-    dict set hold_nets [$net getName] 1
-    dict set changed [$net getName] 1
-  }
-}
-puts "Repair round after the route: [llength $hold_cells] buffers on [dict size $hold_nets] nets"
-global_route -start_incremental
-refresh_nets $block [dict keys $hold_nets]
-global_route -end_incremental
-detailed_route {*}$route_args
-
 # A weak driver that repair can not size, such as a full adder's sum,
 # can still miss the slew limit where legalization put its new load a
-# few um away. Such loads move beside the driver, and their nets are
-# routed again.
+# few um away. Such loads move beside the driver, ahead of the last
+# repair round, which routes their nets again.
 extract_and_read
 set slew_limit [expr {$::env(MAX_SLEW_PS) - 3.0}]
 set near_moves {}
@@ -459,18 +414,68 @@ if {[llength $near_moves] > 0} {
   check_placement
   eco_restore_status $block $unchanged
   eco_check_unmoved $block $unchanged "ECO slew moves" 1
-  set moved_nets {}
-  foreach inst $near_moves {
-    foreach net [signal_nets $inst] {
-      lappend moved_nets [$net getName]
-      dict set changed [$net getName] 1
-    }
-  }
-  global_route -start_incremental
-  refresh_nets $block [lsort -unique $moved_nets]
-  global_route -end_incremental
-  detailed_route {*}$route_args
 }
+
+# A leaf that took sinks after the repair is later by a few ps, which
+# reaches hold on the paths into it, and the extracted wires can take a
+# new net over its slew limit. One more round of repair on the extracted
+# parasitics mends them, under the same locks, and its buffers are
+# routed.
+set held_cells {}
+dict for {name record} $unchanged {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+  if {[$net getSigType] eq "CLOCK" || ![dict exists $changed [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+eco_lock_cells $block $unchanged
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+detailed_placement
+check_placement
+eco_restore_status $block $unchanged
+eco_check_unmoved $block $unchanged "ECO repair after the route" 1
+# Repair may also have resized and so moved new cells: every cell that
+# is not a start cell has its nets routed again.
+set hold_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $unchanged [$inst getName]] || [[$inst getMaster] isFiller]} continue
+  foreach net [signal_nets $inst] {
+    dict set hold_nets [$net getName] 1
+    dict set changed [$net getName] 1
+  }
+}
+puts "Repair round after the route: [llength $hold_cells] buffers on [dict size $hold_nets] nets"
+global_route -start_incremental
+refresh_nets $block [dict keys $hold_nets]
+global_route -end_incremental
+detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------
 # Fill and supplies

@@ -133,11 +133,55 @@ plusargs = ["+test=test_mode"]
 # ECO on the released routed database
 # ----------------------------------------------------------------------
 
+# The start is release 1.0's routed layout, which the same build makes
+# first. The exceptions below are written by scripts/eco_except.py from
+# the ECO build (build/eco/patch/removed_cells.txt, the clock step's
+# change list and the new flops).
 [frozen]
-start = "build/layout/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO's changes"
+start  = "build/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # gates of the changed registers' old D cones, left without loads: 117
+  "_137684_", "_137683_", "_130628_", "_121592_",
+  "_130629_", "rebuffer89444", "rebuffer89443", "_137682_",
+  "_137681_", "_130627_", "_121591_", "_130626_",
+  "_137804_", "_137803_", "_130778_", "_121703_",
+  "_130779_", "_137680_", "_137679_", "_130625_",
+  "_121590_", "_130624_", "rebuffer89125", "_128004_",
+  "load_slew63285", "rebuffer89124", "_128003_", "_116716_",
+  "_116715_", "_116714_", "_137692_", "_137691_",
+  "_130638_", "_121597_", "_130637_", "_128002_",
+  "_128001_", "_116713_", "_116712_", "_116711_",
+  "_137690_", "_137689_", "_130636_", "_121596_",
+  "_130635_", "_137808_", "_137807_", "_130634_",
+  "_121595_", "_130782_", "_137806_", "_137805_",
+  "_130781_", "_121704_", "_130780_", "_137688_",
+  "_137687_", "_130633_", "_121594_", "_130632_",
+  "_137686_", "_137685_", "_130630_", "_121593_",
+  "_130631_", "_145250_", "_145249_", "_145248_",
+  "rebuffer5835", "_145247_", "_145246_", "_145245_",
+  "rebuffer5822", "_145244_", "_145243_", "_145242_",
+  "_145241_", "_145240_", "_145239_", "rebuffer60008",
+  "_144902_", "rebuffer54510", "_142394_", "rebuffer85451",
+  "_146446_", "rebuffer54547", "_145338_", "rebuffer85821",
+  "_092447_", "_144901_", "rebuffer54509", "_142393_",
+  "_146445_", "rebuffer54508", "_142392_", "rebuffer31894",
+  "_145262_", "_145261_", "_145260_", "_145259_",
+  "_145258_", "_145257_", "_145256_", "_145255_",
+  "_145254_", "_145253_", "_145252_", "_145251_",
+  "_111671_", "_111670_", "rebuffer47685", "_143041_",
+  "rebuffer32261", "rebuffer32260", "rebuffer52853", "_138099_",
+  "_138098_",
+  # leaf drivers resized in place for the new sinks: 6
+  "clkbuf_leaf_231_clk_core", "clkbuf_leaf_226_clk_core", "clkbuf_leaf_232_clk_core", "clkbuf_leaf_229_clk_core",
+  "clkbuf_leaf_235_clk_core", "clkbuf_leaf_230_clk_core",
+  # leaf buffers added for new sinks where a leaf ran out of room: 3
+  "eco_clkbuf_0_leaf_233_clk_core", "eco_clkbuf_1_leaf_237_clk_core", "eco_clkbuf_2_leaf_297_clk_core",
+  # banks of new flops, added sinks of the clock tree: 6
+  "u_assembler.bases_sent*", "u_assembler.beat_rl*", "u_assembler.g_open*.bases_q*", "u_assembler.record_rl*",
+  "u_out_port.record_rl*", "u_out_port.slice_bases*",
+]
+reason = "placement: the gates that the new D cones of status bytes 12 and 13 leave without loads are removed (finding E3); clock_tree: the 200 new flops are added sinks on free-running leaves, leaf drivers are resized in place and, where a leaf had no room, a leaf buffer of the same cell is added on its parent net, to hold the clock transition within 60 ps (finding E4); no clock gate is added"
 
 [[goal]]
 figure = "cells_moved"
