@@ -474,7 +474,7 @@ ECO_CASES       = $(ECO_SRC)/tests/cases
 # The patched generator writes the cases into the copy it stands in.
 ECO_CASE_COMMAND = python3 model/gen_cases.py > gen_cases.log
 
-.PHONY: eco eco-sources eco-synth eco-handoff eco-signoff-run eco-own-checks
+.PHONY: eco eco-sources eco-synth eco-handoff eco-signoff-run eco-own-checks eco-endpoints
 
 ifeq ($(CHECK_ONLY),)
 
@@ -581,6 +581,29 @@ $(PICTURE_DIR)/$(DESIGN_NAME)_eco_region.png: $(ECO_LAYOUT_DIR)/final.def flow/p
 	  openroad -gui -no_splash flow/picture_eco.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/picture.log
 
 endif
+
+# Slack at the changed and new endpoints, before (release 1.0) and after
+# the ECO, setup at SS and hold at FF in func mode, on each layout's
+# final extraction.
+ECO_BYTE_BITS = 96 97 98 99 100 101 102 103 104 105 106 107
+ECO_BANKS = $(foreach bit,$(ECO_BYTE_BITS),u_assembler.out_tdata[$(bit)]*) \
+  $(foreach bit,$(ECO_BYTE_BITS),u_out_port.m_axis_tdata[$(bit)]*) u_assembler.bases_sent* \
+  u_assembler.record_rl* u_assembler.beat_rl* u_assembler.g_open*.bases_q* u_out_port.record_rl* \
+  u_out_port.slice_bases*
+
+define eco_endpoints
+	DB_FILE=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef SDC_FILE=$(FUNC_SDC) CHECK=$(4) \
+	  LIB_FILES="$(call corner_libs,$(3))" SIGNOFF_ROLE=$(call corner_role,$(3)) SIGNOFF_CORNER=$(3) SIGNOFF_MODE=func \
+	  BANKS='$(ECO_BANKS)' REPORT_FILE=$(ECO_LAYOUT_DIR)/endpoints_$(1)_$(4).txt \
+	  $(PNR_COMMAND) flow/eco_endpoints.tcl > $(ECO_LAYOUT_DIR)/endpoints_$(1)_$(4).log 2>&1
+endef
+
+eco-endpoints: $(ECO_LAYOUT_DIR)/final.def
+	$(call eco_endpoints,release,$(ORFS_RESULTS),SS,setup)
+	$(call eco_endpoints,release,$(ORFS_RESULTS),FF,hold)
+	$(call eco_endpoints,eco,$(ECO_RESULTS),SS,setup)
+	$(call eco_endpoints,eco,$(ECO_RESULTS),FF,hold)
+	cd $(ECO_LAYOUT_DIR) && for name in endpoints_*.txt; do echo "== $$name"; cat $$name; done
 
 # The hand-off and the own checks of the ECO's build: the release's
 # recipes on the ECO's folders, with its built files taken as they are.

@@ -24,7 +24,7 @@ def main():
     banks = set()
     for line in open(args.flops):
         if line.strip():
-            bank = re.sub(r"(\[[0-9]+\])+", "*", line.split()[0].split("$")[0])
+            bank = re.sub(r"(\[[0-9]+\])+", "*", line.split()[0].split("$")[0].replace("\\", ""))
             banks.add(bank if bank.endswith("*") else bank + "*")
     banks = sorted(banks)
 

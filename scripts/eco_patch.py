@@ -253,6 +253,12 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def layout_name(name):
+    """An instance name as the layout database holds the released ones:
+    brackets escaped, so that DEF does not take them for bus bits."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--released", required=True, help="synthesized netlist of the release")
@@ -372,13 +378,13 @@ def main():
         output = patched.pins[name]["QN"]
         mapped[output] = args.prefix + output
         edits.append(f"new_net {tcl_word(mapped[output])}")
-        edits.append(f"new_inst {tcl_word(name)} {scan_twin(cell)} {{QN {tcl_word(mapped[output])}}}")
+        edits.append(f"new_inst {tcl_word(layout_name(name))} {scan_twin(cell)} {{QN {tcl_word(mapped[output])}}}")
         clock_net = patched.pins[name]["CLK"]
         driver = patched.driver.get(clock_net)
         if driver is None:
             raise SystemExit(f"new flop {name} has an undriven clock")
         if driver[0] == "":
-            flop_lines.append(f"{name} {clock_net} -")
+            flop_lines.append(f"{layout_name(name)} {clock_net} -")
         else:
             gate = driver[0]
             root = patched.pins[gate].get("CLK")
@@ -386,12 +392,12 @@ def main():
                 raise SystemExit(f"new flop {name} is clocked through {gate}, which is no clock gate on a port")
             if gate not in layout.cells:
                 raise SystemExit(f"new flop {name} needs the new clock gate {gate}")
-            flop_lines.append(f"{name} {root} {gate}")
+            flop_lines.append(f"{layout_name(name)} {root} {gate}")
 
     for name in new_registers + changed:
         root = patched.pins[name]["D"]
         copy_cone(root)
-        edits.append(f"connect {tcl_word(name)} D {tcl_word(mapped[root])}")
+        edits.append(f"connect {tcl_word(layout_name(name))} D {tcl_word(mapped[root])}")
 
     # Gates left without loads once the changed registers read their new
     # cones. Nets that the copied cones read stay alive.
