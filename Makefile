@@ -166,9 +166,10 @@ versions:
 # The pictures are drawn into the build folder, so that a build leaves
 # the checkout as it was. A run record takes them into runs/ by this
 # target alone.
-record-pictures: $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
+record-pictures: $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png \
+                 $(PICTURE_DIR)/$(DESIGN_NAME)_eco_region.png
 	cp $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png \
-	  $(PICTURE_DIR)/$(DESIGN_NAME)_clock.png runs/
+	  $(PICTURE_DIR)/$(DESIGN_NAME)_clock.png $(PICTURE_DIR)/$(DESIGN_NAME)_eco_region.png runs/
 
 # The own checks of the ECO's build run with CHECK_ONLY set, so that its
 # built files are taken as they are and no rule of either layout runs.

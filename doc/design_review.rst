@@ -162,3 +162,56 @@ L2    The size estimates were never        low     The specification gives the  
                                                    because one lane would need about
                                                    450 cycles per record against 236.
 ====  ===================================  ======  ===================================  ========================
+
+4 Release 1.1 review
+====================
+
+The plan of release 1.1 (the slice's bases in status beat bytes 12 to
+15, made as an ECO on the routed database of release 1.0) was reviewed
+against the requirements, the plan and the released RTL and datasheet.
+The following table lists its findings. The bench runs named here are
+those of the release 1.1 bench (``eco/bench.patch``), which the ECO
+configuration's bench check runs on the patched RTL; each case named
+was seen to fail on the release 1.0 RTL, apart from the raw and
+PROTOCOL beats, whose expected value of 0 is also what release 1.0
+sends.
+
+====  ===================================  ======  ===================================  ========================
+ID    Failing case                         Sev.    Fix                                  Covered by
+====  ===================================  ======  ===================================  ========================
+E1    Slice of RL 150, 150 and 100; the    high    Both producers keep the sum: each    +test=host_reset, case
+      host takes records 0 and 1 and two           open-slice entry of the assembler    bases/status_queued
+      beats of record 2, then a host               has a base count beside its record   (2 records, 300 bases)
+      reset clears the FIFO with record            count, the abort walk subtracts the
+      2's tail and the status beat in it.          RL of each lost record end (kept
+      The HOST_RESET beat must say 2               per FIFO slot), and the output
+      records and 300 bases, but no sum            stage keeps its own sum for
+      of 300 exists anywhere.                      CORE_RESET.
+E2    RL 100 then 40 with tready held      high    Each record's RL is latched when     +test=host_reset and
+      low: adding the walk's RL at the             its header loads (assembler output   +test=core_reset, cases
+      tail push gives 80; deriving the             register, output stage from the      bases/low_ready (140),
+      sum from the bases left gives 250            FIFO) and added at exactly the       bases/second_cut (100),
+      for 100; adding at the header beat           event that counts the record.        bases/core_cut (60) and
+      counts a record that a core reset                                                 bases/status_queued
+      cuts.                                                                             (CORE_RESET, 300)
+E3    The new D cones of status bytes      high    The 117 removed gates stand under    frozen check of the ECO
+      12 and 13 leave the old per-bit              the frozen table's except, and       configuration; goal on
+      gates dead; sweeping them is a               cells_removed has its own goal       cells_removed (117 of at
+      removed start cell.                          (twice the estimate of 120).         most 240)
+E4    The RL latch, an enabled bank,       medium  Each new flop takes the clock that   equivalence and frozen
+      behind a free-running leaf loads             the resynthesized netlist gives it.  checks of the ECO
+      every cycle; an added clock gate             The patched RTL clocks every new     configuration; clock
+      is a tree cell that frozen                   bank from the free-running clock     targets of the ECO build
+      clock_tree fails.                            with an enable, so no gate is
+                                                   added; added sinks, resized leaf
+                                                   drivers and the three added leaf
+                                                   buffers stand under except.
+E5    The handed-off datasheet would       low     The interface datasheet (section     reading of the table of
+      say that bytes 12 to 31 are zero             5.4) and the specification (section  datasheet against the
+      while release 1.1 sends the sum.             4.3) state the field and note that   1.1 bench's expected
+                                                   release 1.0 sends 0; only RTL,       beats (the model's
+                                                   model and bench changes are patches.
+====  ===================================  ======  ===================================  ========================
+
+The run that covers each row is the whole sign-off run of the ECO
+configuration in ``runs/eco_1_1.rst``.

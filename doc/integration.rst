@@ -578,3 +578,32 @@ equivalence                     the routed netlist is proven equal with
                                 on 64 random runs of 20,000 cycles instead
                                 of a proof (run S)
 ==============================  ==============================================
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the slice's base count to the status beat (interface
+datasheet, section 5.4) by an ECO on the routed database of release
+1.0. The chip team updates what the following table lists. Everything
+else (ports, pins and their order, outline, supplies, constraints by
+mode, the grade set-up, beat order and handshakes) stays as in release
+1.0, and the frozen check of the 1.1 sign-off run shows that ports,
+pins, pin order and outline are unchanged.
+
+======================  =========================================================
+Item                    Change for release 1.1
+======================  =========================================================
+driver and host model   status beat bytes 12 to 15 hold ``bases``, the sum of RL
+                        over the records that bytes 2 to 3 count; 0 on raw and
+                        PROTOCOL beats; release 1.0 sends 0 there
+views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner
+                        and the timing reports come from ``build/eco/handoff/``
+                        (``make eco-handoff``); the LEF's pins equal release
+                        1.0's
+scan                    200 flops more; the chains hold 1,693 to 1,737 flops,
+                        and several begin with a new flop, so the test patterns
+                        and chain lists are generated again from the 1.1
+                        netlist and ``build/eco/layout/scan_chains.txt``
+timing and power        the figures of sections 3, 6 and 7 for release 1.1 are
+                        those of the ECO's sign-off run (``runs/eco_1_1.rst``)
+======================  =========================================================

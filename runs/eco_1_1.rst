@@ -62,3 +62,76 @@ nets_rerouted    3,500      1,530 new nets, 523 existing nets that the
 
 The ECO configuration sets goals at twice each estimate (3,500 cells
 added, 240 removed, 7,000 nets rerouted) and cells_moved at 0.
+
+2 The patch
+===========
+
+``eco/rtl.patch`` changes two modules. In the assembler, ``record_rl``
+takes RL when the record's header loads into the output register, and
+``bases_sent`` adds it when the record's last beat is pushed, exactly
+where ``records_sent`` counts the record. Each push of a record end
+also writes its RL into ``beat_rl``, one slot for each of the eight
+FIFO places, so that the abort walk of a host reset subtracts the RL
+of every lost record end where it subtracts the record. Each open-slice
+entry copies the sum from its status beat (``bases_q``). The status
+beat, the resent HOST_RESET beats and the abort beat carry the sum in
+bits 96 to 107. In the output stage, ``record_rl`` takes RL from the
+header beat read from the FIFO, and ``slice_bases`` adds it when the
+record's last beat is loaded, so that the CORE_RESET beat sums the
+records that it counts. Every new bank is an enabled register on the
+free-running clock; the entry sums were first written behind the
+entry's clock gate, which put 96 sinks on its cloned gates, and the
+routed leaves then reached 82 ps of transition.
+
+``eco/model.patch`` and ``eco/bench.patch`` add the field to the model
+and check it on every status beat of every run, with the cases of
+``tb/README.rst`` (as patched): a sum of exactly 2,048, RL 100 then 40
+with tready held low, DECODE slices with records sent, every raw code
+and PROTOCOL, a host reset inside a record with the status beat in the
+FIFO, and core resets inside a record. Each case fails on the release
+1.0 RTL, except the raw and PROTOCOL beats, whose correct value of 0 is
+what release 1.0 sends; a copy of the patched RTL that does not clear
+the sum on raw slices fails seven runs on them.
+
+3 The ECO stage
+===============
+
+``make eco`` ran the seven steps on the released routed database. The
+following table gives each step and what it did in the build of commit
+d46df1a.
+
+======================= ==================================================
+Step                    Result
+======================= ==================================================
+synthesis of the patch  86,718 cells (release 1.0: 86,078) and 27,297
+                        registers; 200 new registers and 24 changed
+                        (bits 96 to 107 of the two output registers)
+cones and dead gates    1,264 gates copied from the patched netlist, 74
+                        released nets reused, 117 gates removed, 224
+                        register inputs connected
+placement               1,464 new cells by 30 relaxation passes, then
+                        legalized with every start cell locked; mean
+                        6.1 um from the target, worst 34.3 um; 0 start
+                        cells moved
+clock                   200 new sinks on 21 free-running leaves, 6 leaf
+                        drivers resized in place, 3 leaf buffers added
+                        where a leaf had no room; no clock gate
+scan chains             16 chains of 1,693 to 1,737 flops (mean 1,705.6,
+                        1.8% at most from it); clk_host flops only ahead
+                        of the lockup latch in chain 15
+repair and route        1,369 repair cells (setup, hold and slew, on new
+                        logic only), a last round of 52 buffers on the
+                        extracted wires, 3,817 nets routed again, 0
+                        wiring faults, 0 router violations
+fill and finish         fill in the gaps of the new cells (103,454 fill
+                        cells of the release kept in place), final
+                        report, GDS merge
+======================= ==================================================
+
+4 Estimate against result
+=========================
+
+The following table sets the estimate of section 1 against the frozen
+check's figures of the sign-off run of the ECO configuration on the
+same layout.
+
