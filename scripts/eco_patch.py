@@ -9,10 +9,12 @@ database.
 Registers pair by name. A register is new when only the resynthesized
 netlist has it, and changed when its fan-in cone there reaches a new
 register. The cone of every new and changed register is copied from the
-resynthesized netlist back to registers, ports, macros and to nets that
-the released netlist already holds with the same structure. Buffers are
-transparent to that comparison, and cell sizes and threshold flavours
-are ignored.
+resynthesized netlist back to registers, ports and macros. With
+--reuse it stops at nets that the released synthesis holds with the
+same structure (buffers transparent, sizes and flavours ignored); the
+layout's repair rewired some of those nets' drivers, and the ECO of
+release 1.1 failed the equivalence check with it, so it is off by
+default.
 """
 
 import argparse
@@ -266,6 +268,8 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the released routed database")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--reuse", action="store_true",
+                        help="read released nets of the same structure instead of copying their cones")
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
     parser.add_argument("--flops", required=True, help="new flops and their clocks, to write")
     parser.add_argument("--report", required=True)
@@ -337,6 +341,8 @@ def main():
                 added.append(tie_name)
             mapped[net] = ties[cell]
             return mapped[net]
+        if not args.reuse:
+            return None
         for match in by_hash.get(patched_structure.of(net), ()):
             driver_name = released.driver[match][0]
             if match in layout.driver and layout.driver[match][0] == driver_name:
