@@ -135,3 +135,36 @@ The following table sets the estimate of section 1 against the frozen
 check's figures of the sign-off run of the ECO configuration on the
 same layout.
 
+
+================ ========== =============================================
+Figure           Estimate   Sign-off frozen check (goals at twice)
+================ ========== =============================================
+cells_added      1,750      3,112 (at most 3,500)
+cells_removed    120        117 (at most 240)
+cells_moved      0          0
+nets_rerouted    3,500      4,924 (at most 7,000)
+cells_resized    --         6
+================ ========== =============================================
+
+These figures come from ``signoff run --only`` on the ECO build of the
+development tree before commit d46df1a (same placement and clock steps,
+cones with reuse of released nets). The repair cells make cells_added
+1.8 times the estimate, which allowed 250 for repair and needed about
+1,400.
+
+5 Sign-off and what is open
+===========================
+
+``make signoff`` in a clean clone of commit ed28087 rebuilt release 1.0
+and ended SIGNOFF PASS for ``cdec_slice`` (28 passed, 6 not
+applicable), with every own check passing. The ECO build of commit
+d46df1a passed frozen (7 of 7), slack, electrical, clocks, lvs,
+crossings, bench and coverage in its whole run, and failed equiv: 210
+registers (the 200 new ones and the 24 changed ones less those whose
+cones held no reused net) differed from the patched synthesis. The
+cone copy had reused 74 released nets by structure, and the layout's
+repair had rewired the drivers of 52 of them. Commit 738a374 copies
+the cones back to registers, ports and macros only (1,381 gates); its
+whole run was started and had not ended when the session stopped, so
+release 1.1 is not signed off and ``signoff/pending`` lists it. The
+release run with ``--release`` was not made.
