@@ -172,11 +172,12 @@ except = [
   "_111671_", "_111670_", "rebuffer47685", "_143041_",
   "rebuffer32261", "rebuffer32260", "rebuffer52853", "_138099_",
   "_138098_",
-  # leaf drivers resized in place for the new sinks: 6
-  "clkbuf_leaf_231_clk_core", "clkbuf_leaf_226_clk_core", "clkbuf_leaf_232_clk_core", "clkbuf_leaf_229_clk_core",
-  "clkbuf_leaf_235_clk_core", "clkbuf_leaf_230_clk_core",
-  # leaf buffers added for new sinks where a leaf ran out of room: 3
-  "eco_clkbuf_0_leaf_233_clk_core", "eco_clkbuf_1_leaf_237_clk_core", "eco_clkbuf_2_leaf_297_clk_core",
+  # leaf drivers resized in place for the new sinks: 9
+  "clkbuf_leaf_234_clk_core", "clkbuf_leaf_229_clk_core", "clkbuf_leaf_230_clk_core", "clkbuf_leaf_232_clk_core",
+  "clkbuf_leaf_231_clk_core", "clkbuf_leaf_253_clk_core", "clkbuf_leaf_236_clk_core", "clkbuf_leaf_235_clk_core",
+  "clkbuf_leaf_259_clk_core",
+  # leaf buffers added for new sinks where a leaf ran out of room: 1
+  "eco_clkbuf_0_leaf_237_clk_core",
   # banks of new flops, added sinks of the clock tree: 6
   "u_assembler.bases_sent*", "u_assembler.beat_rl*", "u_assembler.g_open*.bases_q*", "u_assembler.record_rl*",
   "u_out_port.record_rl*", "u_out_port.slice_bases*",
