@@ -383,6 +383,7 @@ balance_leaves "route" 4 56.0 46.0
 # few um away. Such loads move beside the driver, ahead of the last
 # repair round, which routes their nets again.
 extract_and_read
+report_slack "after the route and clock leaves (extracted)"
 set slew_limit [expr {$::env(MAX_SLEW_PS) - 3.0}]
 set near_moves {}
 foreach net [$block getNets] {
@@ -400,20 +401,48 @@ foreach net [$block getNets] {
   }
   if {$worst <= $slew_limit} continue
   lassign [$driver_inst getLocation] x y
+  set count 0
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     if {$load eq $driver_inst || ![$iterm isInputSignal] || [dict exists $unchanged [$load getName]]} continue
     $load setLocation $x $y
     lappend near_moves $load
+    incr count
   }
-  puts [format "Slew %.1f ps on %s: %d new loads move beside its driver" $worst [$net getName] [llength $near_moves]]
+  puts [format "Slew %.1f ps on %s: %d new loads move beside its driver" $worst [$net getName] $count]
 }
 if {[llength $near_moves] > 0} {
+  set places_before [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $unchanged [$inst getName]] && ![[$inst getMaster] isFiller]} {
+      dict set places_before [$inst getName] [$inst getLocation]
+    }
+  }
   eco_lock_cells $block $unchanged
   detailed_placement
   check_placement
   eco_restore_status $block $unchanged
   eco_check_unmoved $block $unchanged "ECO slew moves" 1
+  # The moved cells keep their old wires until they are routed again,
+  # and repair on those stale parasitics buffers wires that no longer
+  # exist. Their nets are therefore routed and extracted again first.
+  set moved_nets [dict create]
+  dict for {name place} $places_before {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $place} {
+      foreach net [signal_nets $inst] {
+        dict set moved_nets [$net getName] 1
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  puts "Slew moves: [llength $near_moves] loads moved, [dict size $moved_nets] nets routed again"
+  global_route -start_incremental
+  refresh_nets $block [dict keys $moved_nets]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  extract_and_read
+  report_slack "after slew moves (extracted)"
 }
 
 # A leaf that took sinks after the repair is later by a few ps, which
