@@ -14,7 +14,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  period from +period_ns and clk_host runs at 2.0 ns with an offset, so
  the two clocks never share an edge. Every run starts with both resets
  asserted for 16 clk_host cycles, with the first input beat already
-@@ -63,19 +66,22 @@
+@@ -63,19 +66,25 @@
                                each followed by a good slice. Half of the
                                packets are followed by a pause of 1 to 64
                                clk_core cycles.
@@ -37,13 +37,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                                discarded packets, and a host reset with the
                                last record of a slice and its status beat in
 -                              the FIFO, for eight slices in a row.
-+                              the FIFO, for eight slices in a row. Then the
++                              the FIFO, for eight slices, every second one,
++                              with one more slice passed whole before the
++                              fifth, so that the cut slices take all eight
++                              open-slice entries of the core. Then the
 +                              bases case (section 1.1) with host resets at
 +                              its second-record and last-record cut points.
  +test=both_reset    resets    Design running unreset before the first reset,
                                then both resets together mid-record, with
                                input waiting at the release and with a beat
-@@ -107,6 +113,41 @@
+@@ -107,6 +116,41 @@
  the minimum length. The second case is then sent from its first beat
  and checked with slice numbers from 0.
  
@@ -85,7 +88,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  2 Port rules
  ============
  
-@@ -137,8 +178,9 @@
+@@ -137,8 +181,9 @@
  packet must then end with one abort beat (tlast set, abort flag, type of
  the cut packet), and a slice with a beat on m_axis must then get one
  CORE_RESET status beat with its slice number, the number of whole
@@ -97,7 +100,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  because its beats may have entered the FIFO unseen. Nothing else may
  follow until input is sent again. The bench sends it from the start of
  a slice, with its configuration, and expects that slice and all later
-@@ -146,10 +188,13 @@
+@@ -146,10 +191,13 @@
  
  After a host reset m_axis must send one HOST_RESET status beat for each
  open slice, oldest first. The slice that had beats accepted must be
@@ -115,7 +118,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  4 Plusargs
  ==========
-@@ -160,8 +205,11 @@
+@@ -160,8 +208,11 @@
  Plusarg        Use
  ============== ==============================================================
  +test=NAME     the run, as in section 1 (default basic)
@@ -128,6 +131,44 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  +period_ns=P   clk_core period in ns (default 1.176)
  +seed=N        seed of the gaps and ready patterns (default 1)
  +verbose       prints resets, resumptions and every accepted beat
+@@ -273,3 +324,37 @@
+ 28     A reset value of a Huffman limit, rewritten whenever the tables
+        are built for a slice and before any decode.
+ ====== ==================================================================
++
++6.1 Release 1.1
++---------------
++
++The sign-off configuration of release 1.1 draws its mutants from the
++patched RTL, so its draw differs from the one above. Its whole run
++(``make signoff`` in a clean clone of commit c337541) caught 25 of 30
++over all modules (3 more proved equivalent), below the bar of 26, and
++16 of 20 in control logic (2 more proved equivalent).
++
++Survivor 2 of that draw holds the load condition of open-slice entry 1's
++base count at 1, so that the entry takes bits 96 to 107 of every beat
++that the core's output register holds. The eight host resets of the
++counters case had met only entries 4, 6, 0 and 2, because each reset
++leaves the next slice reported with no records, so the cut slices were
++every second one. One more slice now passes whole before the fifth
++reset, and the resets meet entries 5, 7, 1 and 3 as well. With that
++change, +test=host_reset fails on a copy of the patched RTL with the
++mutant, at the HOST_RESET beat of slice entry 2065 (56 bases expected,
++1,870 sent), with seeds 1, 2 and 3, and passes on the patched RTL with
++the same seeds.
++
++Survivors 1, 9, 11 and 29 over all modules are mutants 1, 9, 11 and 28
++of the release 1.0 draw, with the reasons of the table above. In
++control logic, survivors 99, 104 and 105 are mutants 97, 102 and 103
++of the release 1.0 draw, which survive there too and have no case.
++Survivor 93 writes an RL slot whenever the core's output register
++holds a record beat, pushed or not. Only the slot of the push count is
++written, and it holds a record end that the host has not taken only
++when the FIFO is full with that record end as its oldest beat; a host
++reset at that moment would take the waiting record's RL off in place of
++the lost record's. No case of the bench was built to make that state;
+++test=host_reset, +test=core_reset and +test=host_sweep pass on a copy
++of the patched RTL with that mutant, and it stays a listed weakness.
 diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
 --- a/tb/cdec_slice_tb.sv
 +++ b/tb/cdec_slice_tb.sv
@@ -261,7 +302,30 @@ diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
        default:
          return 0;
      endcase
-@@ -1252,6 +1306,60 @@
+@@ -1143,11 +1197,21 @@
+   endtask
+ 
+   // Host reset with the last record of a slice and its status beat in the
+-  // FIFO, for eight slices in a row, at slice numbers above 2047
++  // FIFO, for eight slices, at slice numbers above 2047. The slice after
++  // each cut one is reported with no records, so the cut slices are every
++  // second one. One more slice passes whole before the fifth reset, so
++  // that the eight cut slices' status beats take all eight open-slice
++  // entries of the core, each while the core goes on with the next slice.
+   task automatic test_host_counters();
++    int skip_entry;
+     ready_mode = READY_RANDOM;
+     ready_pct  = 80;
+     for (int count = 0; count < 8 && !finished; count++) begin
++      if (count == 4) begin
++        skip_entry = out_entry + 3;
++        while (out_entry < skip_entry && !finished)
++          @(negedge clk_host);
++      end
+       stop_at(STOP_BEFORE_LAST, 1, "the last record of a slice");
+       wait_host(300);
+       host_reset(RESET_HOST);
+@@ -1252,6 +1316,60 @@
      run_to_end();
    endtask
  
@@ -322,7 +386,7 @@ diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
    // resets driven on a clk_core falling edge, 1 for asserted
    task automatic drive_resets(bit core, bit host);
      @(negedge clk_core);
-@@ -1367,6 +1475,7 @@
+@@ -1367,6 +1485,7 @@
      out_entry = 0;
      slice_offset = 0;
      records_done = 0;
@@ -330,7 +394,7 @@ diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
      packet_open = 0;
      resume_armed = 0;
      resume_entry = 0;
-@@ -1386,6 +1495,9 @@
+@@ -1386,6 +1505,9 @@
      ready_high_cycles = 400;
      stop_kind = STOP_NONE;
      stop_hold = 0;
@@ -340,7 +404,7 @@ diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
      hold_last = 0;
      beat_last = '0;
      present_edge = 0;
-@@ -1429,21 +1541,25 @@
+@@ -1429,21 +1551,25 @@
        "backpressure": case_list = '{"basic", "pages"};
        "test_mode":    case_list = '{"resets", "resets"};
        "errors":       case_list = '{"errors"};
@@ -370,7 +434,7 @@ diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
  
      load_case();
      in_stop = in_beats;
-@@ -1513,8 +1629,18 @@
+@@ -1513,8 +1639,18 @@
          ready_pct  = 70;
          run_to_end();
        end
@@ -391,7 +455,7 @@ diff -ruN a/tb/cdec_slice_tb.sv b/tb/cdec_slice_tb.sv
        "both_reset":   test_both_reset();
        "core_sweep":   test_core_sweep();
        "host_sweep":   test_host_sweep();
-@@ -1529,7 +1655,13 @@
+@@ -1529,7 +1665,13 @@
        if (entries == 0)
          break;
        case (test_name)
