@@ -13,3 +13,17 @@ cdec_slice,setup_slack_ns,0.082346
 cdec_slice,synth_cells,86067
 cdec_slice,timed_endpoints,116509
 cdec_slice,wire_length_um,909706
+cdec_slice_eco,bench_record_cycles,228
+cdec_slice_eco,cell_area_um2,22523.5
+cdec_slice_eco,core_area_um2,54622.1
+cdec_slice_eco,die_area_um2,56653.7
+cdec_slice_eco,excepted_endpoints,9990
+cdec_slice_eco,exceptions,23
+cdec_slice_eco,hold_slack_ns,0.006244
+cdec_slice_eco,max_delays_ns,1.176
+cdec_slice_eco,period_ns,1.176
+cdec_slice_eco,power_mw,73.4833
+cdec_slice_eco,setup_slack_ns,0.037673
+cdec_slice_eco,synth_cells,86707
+cdec_slice_eco,timed_endpoints,117312
+cdec_slice_eco,wire_length_um,953320
