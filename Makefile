@@ -632,9 +632,9 @@ eco-signoff-run: eco
 # whole sign-off run and the own checks of each. Each run writes its
 # figures to runs/signoff.csv, which is committed with its record. The
 # two runs go side by side on four jobs each, the second 20 minutes
-# after the first: one run's memory peaks at about 24 GB for a few
-# minutes in its first 40 and stays near 11 GB after (runs/runs.rst),
-# so the machine's 47 GB holds both.
+# after the first. In run 21 (runs/eco_1_1.rst, section 7) the machine
+# held at most 44.1 GB used of its 47 GB while both ran, so nothing
+# else of size should run beside them.
 SIGNOFF_JOBS     = 4
 SIGNOFF_STAGGER_S = 1200
 

@@ -204,14 +204,17 @@ E4    The RL latch, an enabled bank,       medium  Each new flop takes the clock
       is a tree cell that frozen                   bank from the free-running clock     targets of the ECO build
       clock_tree fails.                            with an enable, so no gate is
                                                    added; added sinks, resized leaf
-                                                   drivers and the three added leaf
-                                                   buffers stand under except.
+                                                   drivers and the added leaf buffer
+                                                   stand under except.
 E5    The handed-off datasheet would       low     The interface datasheet (section     reading of the table of
-      say that bytes 12 to 31 are zero             5.4) and the specification (section  datasheet against the
-      while release 1.1 sends the sum.             4.3) state the field and note that   1.1 bench's expected
-                                                   release 1.0 sends 0; only RTL,       beats (the model's
-                                                   model and bench changes are patches.
+      say that bytes 12 to 31 are zero             5.4) and the specification (section  datasheet section 5.4
+      while release 1.1 sends the sum.             4.3) state the field and note that   against the status beat
+                                                   release 1.0 sends 0; only the RTL,   that the 1.1 model
+                                                   model and bench changes stand as     builds, which the bench
+                                                   patches.                             checks on every beat
 ====  ===================================  ======  ===================================  ========================
 
-The run that covers each row is the whole sign-off run of the ECO
-configuration in ``runs/eco_1_1.rst``.
+The runs that cover each row are run 21, the whole sign-off run of the
+ECO configuration (bench 16 of 16, equiv, frozen 7 of 7, goals and
+clocks passed), and run 22, its release run with the bench of commit
+77d7906 (``runs/eco_1_1.rst``, section 7).

@@ -585,9 +585,9 @@ equivalence                     the routed netlist is proven equal with
 Release 1.1 adds the slice's base count to the status beat (interface
 datasheet, section 5.4) by an ECO on the routed database of release
 1.0. The chip team updates what the following table lists. Everything
-else (ports, pins and their order, outline, supplies, constraints by
-mode, the grade set-up, beat order and handshakes) stays as in release
-1.0, and the frozen check of the 1.1 sign-off run shows that ports,
+else (ports, pins and their order, outline, supplies, the port budgets
+of each mode, the grade set-up, beat order and handshakes) stays as in
+release 1.0, and the frozen check of the 1.1 sign-off run shows that ports,
 pins, pin order and outline are unchanged.
 
 ======================  =========================================================
@@ -600,10 +600,16 @@ views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner
                         and the timing reports come from ``build/eco/handoff/``
                         (``make eco-handoff``); the LEF's pins equal release
                         1.0's
-scan                    200 flops more; the chains hold 1,693 to 1,737 flops,
+scan                    200 flops more; the chains hold 1,693 to 1,723 flops,
                         and several begin with a new flop, so the test patterns
                         and chain lists are generated again from the 1.1
                         netlist and ``build/eco/layout/scan_chains.txt``
+constraints             the same budgets from the same SDC source; the
+                        hand-off SDC of each mode names as -reference_pin the
+                        register at the mean clock arrival of the 1.1 tree
+                        (clk_core: u_config.g_copy[0].g_symbol[38].symbol_q[2];
+                        clk_host: u_out_port.m_axis_tdata[39]), not release
+                        1.0's, so the 1.1 files replace the 1.0 ones
 timing and power        the figures of sections 3, 6 and 7 for release 1.1 are
                         those of the ECO's sign-off run (``runs/eco_1_1.rst``)
 ======================  =========================================================

@@ -98,7 +98,7 @@ the sum on raw slices fails seven runs on them.
 
 ``make eco`` ran the seven steps on the released routed database. The
 following table gives each step and what it did in the build of commit
-d46df1a.
+c337541, the build that the whole run of section 5 judged.
 
 ======================= ==================================================
 Step                    Result
@@ -106,65 +106,215 @@ Step                    Result
 synthesis of the patch  86,718 cells (release 1.0: 86,078) and 27,297
                         registers; 200 new registers and 24 changed
                         (bits 96 to 107 of the two output registers)
-cones and dead gates    1,264 gates copied from the patched netlist, 74
-                        released nets reused, 117 gates removed, 224
-                        register inputs connected
-placement               1,464 new cells by 30 relaxation passes, then
-                        legalized with every start cell locked; mean
-                        6.1 um from the target, worst 34.3 um; 0 start
-                        cells moved
-clock                   200 new sinks on 21 free-running leaves, 6 leaf
-                        drivers resized in place, 3 leaf buffers added
+cones and dead gates    1,381 gates copied from the patched netlist back
+                        to registers, ports and macros (no released net
+                        reused), 117 gates removed, 224 register inputs
+                        connected
+placement               1,581 new cells (200 flops) by 30 relaxation
+                        passes, then legalized with every start cell
+                        locked; mean 5.2 um from the target, worst
+                        30.4 um; 0 start cells moved
+clock                   200 new sinks on 22 free-running leaves, 9 leaf
+                        drivers resized in place, 1 leaf buffer added
                         where a leaf had no room; no clock gate
-scan chains             16 chains of 1,693 to 1,737 flops (mean 1,705.6,
-                        1.8% at most from it); clk_host flops only ahead
+scan chains             16 chains of 1,693 to 1,723 flops (mean 1,705.6,
+                        1.0% at most from it); clk_host flops only ahead
                         of the lockup latch in chain 15
-repair and route        1,369 repair cells (setup, hold and slew, on new
-                        logic only), a last round of 52 buffers on the
-                        extracted wires, 3,817 nets routed again, 0
-                        wiring faults, 0 router violations
-fill and finish         fill in the gaps of the new cells (103,454 fill
-                        cells of the release kept in place), final
-                        report, GDS merge
+repair and route        1,351 repair cells (setup, hold and slew, on new
+                        logic only) on global routes; after the route,
+                        19 loads moved beside weak drivers and their 585
+                        nets routed and extracted again, then a last
+                        round of 62 buffers on the extracted wires; 3,932
+                        nets routed again, 0 wiring faults, 0 router
+                        violations
+fill and finish         fill in the gaps of the new cells (103,280 of
+                        105,423 fill cells with the release's name, cell
+                        and place), final report, GDS merge
 ======================= ==================================================
 
-4 Estimate against result
+The flow's final report of this build gives +21.2 ps of setup at SS and
++4.1 ps of hold at FF (the worse of both corners: +19.6 ps at SS), and
+the 26 changed clock leaves reach at most 54.5 ps of transition on the
+extracted wires (limit 60 ps).
+
+The build of commit 738a374 had ended at -188.5 ps of setup at SS: its
+last repair round read the old wires of the 19 moved loads, which were
+not yet routed again, and put chains of up to eight buffers on 12-bit
+adder carries whose wires no longer existed. Commit c337541 routes and
+extracts those nets before that round.
+
+4 Timing at the changed endpoints
+=================================
+
+``make eco-endpoints`` gives the worst slack of each bank of changed and
+new registers, in func mode on each layout's final extraction: setup at
+SS and hold at FF, with the grade's derates. The following table gives
+the worst of each group, before (release 1.0) and after (release 1.1),
+from the development build of commit c337541, whose layout equals that
+of run 21 (same DEF checksum).
+
+=================================== ====== ============== ==============
+Endpoints                           Flops  Setup, SS      Hold, FF
+                                           before / after before / after
+=================================== ====== ============== ==============
+u_assembler.out_tdata[96..107]      12     +343.7 /       +37.6 /
+                                           +149.0         +54.3
+u_out_port.m_axis_tdata[96..107]    12     +365.1 /       +99.0 /
+                                           +255.6         +57.6
+u_assembler.bases_sent              12     -- / +28.6     -- / +60.0
+u_assembler.record_rl               8      -- / +522.2    -- / +39.0
+u_assembler.beat_rl                 64     -- / +370.3    -- / +28.0
+u_assembler.g_open[*].bases_q       96     -- / +21.2     -- / +31.4
+u_out_port.record_rl                8      -- / +200.6    -- / +49.7
+u_out_port.slice_bases              12     -- / +211.2    -- / +60.0
+=================================== ====== ============== ==============
+
+The changed output bits keep at least 149 ps of setup. The worst new
+endpoints are the entry sums and the slice's sum, whose D cones hold a
+12-bit adder or subtractor behind the walk's RL select. In sign-off's
+run 21 the worst setup path of the whole layout is one of them,
+u_assembler.walk_position[0] to u_assembler.g_open[6].bases_q[9], at
++37.7 ps (func, SS), and the worst hold path is a scan link from
+u_assembler.g_open[0].counter_q[22] to u_arith.records[13], at +6.2 ps
+(FF).
+
+5 Chains and frozen check
+=========================
+
+The ECO stitches the 200 new flops into the chains of their domain by
+placement. The chains hold 1,693 to 1,723 flops (mean 1,705.6, 1.0% at
+most from it; release 1.0: 1,693 and 1,694), and the own scan shift
+check of run 21 shifted through all 16 with 0 mismatches. The
+following table gives each chain.
+
+===== ================= ====== =====
+Chain Domain            Flops  Heads
+                               a new
+                               flop
+===== ================= ====== =====
+0     clk_core          1,694  yes
+1     clk_core          1,723  yes
+2     clk_core          1,719  no
+3     clk_core          1,702  yes
+4     clk_core          1,720  yes
+5     clk_core          1,708  no
+6     clk_core          1,700  yes
+7     clk_core          1,693  no
+8     clk_core          1,701  yes
+9     clk_core          1,693  no
+10    clk_core          1,702  yes
+11    clk_core          1,701  yes
+12    clk_core          1,706  yes
+13    clk_core          1,701  yes
+14    clk_core          1,703  yes
+15    clk_host+clk_core 1,723  no
+===== ================= ====== =====
+
+The frozen check of run 21 gave the following lines (the sign-off
+run's report, shortened).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 329 s
+         ports        0 changes
+         pins         0 changes
+         pin_order    0 changes
+         outline      0 changes
+         placement    0 changes
+         clock_tree   0 changes
+         listed       0 frozen.except names that match no change
+         note: placement: frozen.except allows 117 changes
+         note: clock_tree: frozen.except allows 210 changes
+
+The except list of ``signoff/cdec_slice_eco.toml`` holds the 117
+removed gates, the 9 resized leaf drivers, the added leaf buffer and
+the six banks of new flops, with the reason of each.
+
+6 Estimate against result
 =========================
 
 The following table sets the estimate of section 1 against the frozen
-check's figures of the sign-off run of the ECO configuration on the
-same layout.
+check's figures of run 21 and the goals of the ECO configuration.
 
+================ ========== ============= ==============================
+Figure           Estimate   Run 21        Goal (twice the estimate)
+================ ========== ============= ==============================
+cells_added      1,750      2,983         at most 3,500: met
+cells_removed    120        117           at most 240: met
+cells_moved      0          0             0: met
+nets_rerouted    3,500      4,648         at most 7,000: met
+cells_resized    --         9             no goal
+flops            200        200           --
+================ ========== ============= ==============================
 
-================ ========== =============================================
-Figure           Estimate   Sign-off frozen check (goals at twice)
-================ ========== =============================================
-cells_added      1,750      3,112 (at most 3,500)
-cells_removed    120        117 (at most 240)
-cells_moved      0          0
-nets_rerouted    3,500      4,924 (at most 7,000)
-cells_resized    --         6
-================ ========== =============================================
+cells_added is 1.7 times the estimate: the estimate allowed 250 repair
+cells, and the ECO stage added 1,351 on global routes and 62 after the
+route, for slew and setup on the new adders' nets and hold on the new
+chain links. The 1,381 copied gates (estimate 1,285), the 200 flops and
+the leaf buffer make up the rest, less the repair cells that later
+rounds took out again. nets_rerouted follows the repair nets.
 
-These figures come from ``signoff run --only`` on the ECO build of the
-development tree before commit d46df1a (same placement and clock steps,
-cones with reuse of released nets). The repair cells make cells_added
-1.8 times the estimate, which allowed 250 for repair and needed about
-1,400.
-
-5 Sign-off and what is open
+7 Sign-off and what is open
 ===========================
 
-``make signoff`` in a clean clone of commit ed28087 rebuilt release 1.0
-and ended SIGNOFF PASS for ``cdec_slice`` (28 passed, 6 not
-applicable), with every own check passing. The ECO build of commit
-d46df1a passed frozen (7 of 7), slack, electrical, clocks, lvs,
-crossings, bench and coverage in its whole run, and failed equiv: 210
-registers (the 200 new ones and the 24 changed ones less those whose
-cones held no reused net) differed from the patched synthesis. The
-cone copy had reused 74 released nets by structure, and the layout's
-repair had rewired the drivers of 52 of them. Commit 738a374 copies
-the cones back to registers, ports and macros only (1,381 gates); its
-whole run was started and had not ended when the session stopped, so
-release 1.1 is not signed off and ``signoff/pending`` lists it. The
-release run with ``--release`` was not made.
+Run 21 is ``make signoff`` in a clean clone of commit c337541, with
+``build/`` a link to an empty cache folder. It rebuilt release 1.0 and
+the ECO and ran both sign-off runs side by side on four jobs each, then
+the own checks of both builds. The following table gives the time of
+each part, from the start of ``make signoff``.
+
+=================================== =====================
+Part                                Time
+=================================== =====================
+release 1.0 to GDS                  4 min 0 s
+release 1.0 hand-off                1 min 8 s
+ECO stage (seven steps) to GDS      3 min 2 s
+ECO hand-off                        1 min 9 s
+sign-off run of release 1.0         1 h 21 min 40 s
+sign-off run of the ECO (started    1 h 24 min 25 s
+20 minutes after release 1.0's)
+own checks, release 1.0             8 min 45 s
+own checks, release 1.1             8 min 50 s
+total                               2 h 11 min 48 s
+=================================== =====================
+
+The machine held at most 44.1 GB used of its 47 GB (sampled every
+15 s), between 30 and 40 minutes into the run, when both sign-off runs
+were in their first checks.
+
+Release 1.0 ended **SIGNOFF PASS** (28 passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable), with the figures
+of run 18: setup +82.3 ps, hold +11.0 ps, 73.1 mW, 86,067 cells.
+
+The ECO configuration passed 28 checks and failed one. The following
+lines are from the run's log, in its order, with the other passing
+checks left out.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 329 s
+   PASS  slack        39 of 39 items passed, 940 s
+   PASS  equiv        6 of 6 items passed, 1334 s
+   PASS  bench        16 of 16 items passed, 1561 s
+   FAIL  mutants      1 of 2 items passed, 5064 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL cdec_slice_eco (not signed off): 28 passed; failed: mutants;
+         not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check of both builds passed: floorplan and scan targets,
+layout targets (clock insertion and skew of section 4, clock layers,
+SLVT share, aging derates), scan shift through all 16 chains with 0
+mismatches, and the four-state reset run on the RTL and the netlist.
+
+Survivor 2 of the 1.1 draw, the load condition of open-slice entry 1's
+base count held at 1, showed that the counters case's host resets met
+only four of the eight entries. Commit 77d7906 changes only the 1.1
+bench (``eco/bench.patch``; the bench's notes, section 6.1, give the
+case and the probe). ``signoff run signoff/cdec_slice_eco.toml --only
+lock,design,bench,coverage,mutants -j 6`` on that commit then caught
+26 of 30 over all modules (3 more proved equivalent, 86.7%) and 16 of
+20 in control logic (630 s), with survivors 1, 9, 11 and 29.
+
+Run 22, the release run of the ECO configuration on run 21's build
+with the bench of commit 77d7906, had not ended when this was written.

@@ -72,6 +72,19 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     rebuild and whole sign-off,
     SIGNOFF PASS
     (``signoff_closing.rst``)
+19  ECO 1.1, cones reusing released     final (ECO)  +75.4  0    +6.6  --       0     --
+    nets (commit d46df1a,
+    ``eco_1_1.rst``)
+20  ECO 1.1, cones copied back to       final (ECO)  -188.5 --   +3.5  --       0     --
+    registers only (commit 738a374);
+    TNS -2,967.8 ps
+21  moved cells routed before the last  sign-off of  +37.7  0    +6.2  0        0     36,958
+    ECO repair (commit c337541); clean  the ECO
+    rebuild of both releases and whole
+    sign-off of both
+22  run 21's build at commit 77d7906    sign-off of  --     --   --    --       --    --
+    (1.1 bench), release run of the     the ECO
+    ECO configuration
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -79,3 +92,17 @@ and run 8 at one; the others met it. The slacks of runs 13 to 18 are
 sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
+
+Runs 19 to 22 are the release 1.1 ECO on the routed database of run
+18's layout. The figures of runs 19 and 20 are the flow's final report
+of the ECO build (run 19's area was not kept); those of runs 21 and 22
+are sign-off's, the worst of every mode and corner, with the flow's
+design area. Run 19 failed equivalence (210 registers), because the
+layout's repair had rewired the drivers of released nets that the cone
+copy reused. Run 20 failed setup in the flow's report, because the ECO's
+last repair round read stale wires of cells that it had just moved
+(``eco_1_1.rst``, section 3); its equivalence and frozen checks passed
+(``signoff run --only frozen,equiv``). Run 21 rebuilt release 1.0 with
+the figures of run 18 and SIGNOFF PASS, and the ECO configuration
+passed every check but mutants (25 of 30, bar 26). Run 22 judged the
+same build with the bench of commit 77d7906 and the release bars.
