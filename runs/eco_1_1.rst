@@ -143,6 +143,17 @@ not yet routed again, and put chains of up to eight buffers on 12-bit
 adder carries whose wires no longer existed. Commit c337541 routes and
 extracts those nets before that round.
 
+The following picture shows the ECO region of that build
+(``flow/picture_eco.tcl``, copied by ``make record-pictures``). The
+1,569 cells of the edit list that remain in the layout are marked in
+green (12 copied gates were taken out again by repair); repair cells
+are not marked. They lie in a box from 17.6 to 220.2 um in x and up to
+93.3 um in y, most of them below two table SRAMs of the rANS lanes.
+
+.. image:: cdec_slice_eco_region.png
+   :width: 640
+   :alt: ECO region of release 1.1 with the new cells marked
+
 4 Timing at the changed endpoints
 =================================
 
