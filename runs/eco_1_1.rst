@@ -317,6 +317,9 @@ Every own check of both builds passed: floorplan and scan targets,
 layout targets (clock insertion and skew of section 4, clock layers,
 SLVT share, aging derates), scan shift through all 16 chains with 0
 mismatches, and the four-state reset run on the RTL and the netlist.
+The hand-off manifests of both builds name commit c337541 and a clean
+tree, and ``git status`` of the clone was empty after the run except
+for ``runs/signoff.csv``, into which the run wrote its figures.
 
 Survivor 2 of the 1.1 draw, the load condition of open-slice entry 1's
 base count held at 1, showed that the counters case's host resets met
@@ -327,5 +330,58 @@ lock,design,bench,coverage,mutants -j 6`` on that commit then caught
 26 of 30 over all modules (3 more proved equivalent, 86.7%) and 16 of
 20 in control logic (630 s), with survivors 1, 9, 11 and 29.
 
-Run 22, the release run of the ECO configuration on run 21's build
-with the bench of commit 77d7906, had not ended when this was written.
+Run 22 is the release run of the ECO configuration on run 21's build,
+in the same clone brought to commit 94b0621 (the bench of commit
+77d7906 and run 21's figures in ``runs/signoff.csv``). ``make eco``
+then applied the new bench patch and rebuilt nothing else: the ECO
+layout kept its DEF checksum. The run was:
+
+.. code-block:: text
+
+   signoff run signoff/cdec_slice_eco.toml -j 4 --release --out build/signoff_eco_release
+
+It took 5,580 s on four jobs (a mutant check of the development tree
+and a clean-clone run of continuous integration shared the machine in
+its first 18 minutes), and ended
+**SIGNOFF PASS** with the release bars in force. The following lines
+are from its log, shortened.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 425 s
+   PASS  gatesim      24 of 24 items passed, 4638 s
+   PASS  drc          3 of 3 items passed, 5068 s
+   PASS  mutants      2 of 2 items passed, 5557 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cdec_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The mutant check caught 26 of 30 over all modules (86.7%, bar 85%, 3
+more proved equivalent) and 16 of 20 in control logic (80.0%, bar 70%),
+by the design's own bench alone; the survivors over all modules are 1,
+9, 11 and 29 (the bench's notes, section 6.1). Coverage by that bench
+was 98.3% of lines and 96.3% of branches. The record check compared the
+run's figures with run 21's in ``runs/signoff.csv`` and found all
+within 2%; every one was equal (setup +37.7 ps, hold +6.2 ps, 73.5 mW,
+86,707 cells).
+
+What is closed and what is open:
+
+- Closed: release 1.0 rebuilt and signed off again (run 21); release
+  1.1 signed off by the release run of the ECO configuration (run 22)
+  on the build of run 21; every own check of both builds passed; the
+  frozen check kept ports, pins, pin order, outline, placement and
+  clock tree with the listed exceptions; the goals on cells added,
+  removed and moved and on nets rerouted are met.
+- Not run: a second whole ``make signoff`` from a clean clone of
+  commit 77d7906 or later. Between run 21's commit and run 22's, only
+  the 1.1 bench patch, records and documents changed, and run 22 ran
+  every check of the ECO configuration again on that build.
+- Weakness: control survivor 93 of the 1.1 draw (an RL slot written
+  whenever the output register holds a record beat) has no case; the
+  bench's notes, section 6.1, give why and when it would show.
+- Weakness: the ECO lowered setup slack from +82.3 to +37.7 ps and
+  hold slack from +11.0 to +6.2 ps; both are sign-off's worst of every
+  mode and corner and meet the limit of 0.
+- The two sign-off runs of ``make signoff`` side by side took 44.1 GB
+  of the machine's 47 GB at their peak.

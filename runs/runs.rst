@@ -82,7 +82,7 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     ECO repair (commit c337541); clean  the ECO
     rebuild of both releases and whole
     sign-off of both
-22  run 21's build at commit 77d7906    sign-off of  --     --   --    --       --    --
+22  run 21's build at commit 77d7906    sign-off of  +37.7  0    +6.2  0        0     36,958
     (1.1 bench), release run of the     the ECO
     ECO configuration
 === =================================== ============ ====== ==== ===== ======== ===== ========
@@ -105,4 +105,5 @@ last repair round read stale wires of cells that it had just moved
 (``signoff run --only frozen,equiv``). Run 21 rebuilt release 1.0 with
 the figures of run 18 and SIGNOFF PASS, and the ECO configuration
 passed every check but mutants (25 of 30, bar 26). Run 22 judged the
-same build with the bench of commit 77d7906 and the release bars.
+same build with the bench of commit 77d7906 and the release bars, and
+ended SIGNOFF PASS (mutants 26 of 30).
