@@ -121,7 +121,8 @@ MACRO_MODELS = $(wildcard $(RTL_DIR)/macro_models/*.sv)
 RESET_X_DIR   = $(CHECKS_DIR)/reset_x
 RESET_X_BENCH = tests/reset_x/cdec_reset_x_tb.sv
 RESET_X_RTL   = $(filter-out $(addprefix %/,$(notdir $(RESET_X_SUBSTITUTE))),$(RTL_FILES)) $(RESET_X_SUBSTITUTE)
-RESET_X_SIM   = $(SIM_EXE) sim --top cdec_reset_x_tb --seed 1 --threads $(NUM_THREADS)
+RESET_X_PLUSARGS ?=
+RESET_X_SIM   = $(SIM_EXE) sim --top cdec_reset_x_tb --seed 1 --threads $(NUM_THREADS) $(RESET_X_PLUSARGS)
 
 reset-x: reset-x-rtl reset-x-netlist
 

@@ -86,3 +86,11 @@ ECO_ROUTE_TOOL_ARGS = ECO_WIRING_TCL=$(abspath tools/eco_wiring.tcl) PRE_GLOBAL_
 PNR_COMMAND = $(PNR_EXE) -no_splash -exit
 
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
+
+# ----------------------------------------------------------------------
+# Speed grade 938
+# ----------------------------------------------------------------------
+
+# Settings of the grade's synthesis and layout that name a tool's own
+# options. The Makefile passes them to each of the grade's goals.
+G938_TOOL_VARIABLES =
