@@ -34,12 +34,17 @@ FAST_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 RTL_DIR   ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-FUNC_SDC  = constraints/cdec_slice_func.sdc
-SHIFT_SDC = constraints/cdec_slice_shift.sdc
-SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/cdec_slice_common.sdc
+# Mode constraints are named by this prefix and the mode.
+SDC_PREFIX = constraints/$(DESIGN_NAME)
+FUNC_SDC   = $(SDC_PREFIX)_func.sdc
+SHIFT_SDC  = $(SDC_PREFIX)_shift.sdc
+SDC_FILES  = $(FUNC_SDC) $(SHIFT_SDC) $(SDC_PREFIX)_common.sdc
 
 # The layout times the functional mode with the shift paths added.
 LAYOUT_SDC = flow/layout.sdc
+
+FLOW_CONFIG    = flow/config.mk
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
 # ----------------------------------------------------------------------
 # Build folders
@@ -88,7 +93,7 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/base
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 ORFS = env $(TIMING_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(ORFS_WORK) \
   CDEC_ROOT=$(CURDIR) \
   LAYOUT_SDC_FILE=$(abspath $(LAYOUT_SDC)) \
@@ -119,7 +124,7 @@ endef
 # Lines of the titled sections of config.mk whose titles match $(1).
 config_sections = $(shell awk -v pattern='^($(1))$$' \
   'previous ~ /^\# -+$$/ && /^\# / { current = substr($$0, 3) } current ~ pattern { print } { previous = $$0 }' \
-  flow/config.mk)
+  $(FLOW_CONFIG))
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -338,7 +343,7 @@ endif
 SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
 
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
 	  --chains $(SCAN_CHAIN_LIST)
 
 # Synthesis, floorplan, global placement and legalization, then the
@@ -349,7 +354,7 @@ ci-flow: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	for mode in func shift; do \
-	  DB_FILE=$(ORFS_RESULTS)/3_place.odb SDC_FILE=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	  DB_FILE=$(ORFS_RESULTS)/3_place.odb SDC_FILE=$(SDC_PREFIX)_$$mode.sdc \
 	  LIB_FILES="$(SLOW_LIBS)" KIT_DIR=$(KIT_DIR) SIGNOFF_ROLE=slow SIGNOFF_MODE=$$mode \
 	  FAILURE_FILE=$(CI_DIR)/$$mode.failures PORT_FILE=$(CI_DIR)/$$mode.ports \
 	  ENDPOINT_FILE=$(CI_DIR)/$$mode.endpoints \
@@ -362,9 +367,9 @@ ci-flow: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 	DB_FILE=$(ORFS_RESULTS)/2_floorplan.odb $(PNR_COMMAND) flow/check_grid.tcl 2>&1 | tee $(CI_DIR)/grid.log
 	cat $(CI_DIR)/*.failures | tee $(CI_DIR)/failures.txt
 	test ! -s $(CI_DIR)/failures.txt
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
 	  --chains $(SCAN_CHAIN_LIST) | tee $(CI_DIR)/floorplan.txt
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --early $< --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $< --out $(CI_DIR)/early
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -404,7 +409,7 @@ endef
 # the committed constraints as sign-off reads them.
 define handoff_timing
 	$(call run_session,$(HANDOFF_SESSION) SIGNOFF_ROLE=$(call corner_role,$(2)) SIGNOFF_CORNER=$(2) \
-	  SIGNOFF_MODE=$(1) CHECKS="$(3)" SDC_FILE=constraints/$(DESIGN_NAME)_$(1).sdc \
+	  SIGNOFF_MODE=$(1) CHECKS="$(3)" SDC_FILE=$(SDC_PREFIX)_$(1).sdc \
 	  LIB_FILES="$(call corner_libs,$(2))" REPORT_FILE=$(HANDOFF_DIR)/timing/$(1)_$(2).rpt,\
 	  flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(2).log)
 endef
@@ -434,7 +439,7 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/handoff.hash
 	  $(foreach corner,SS FF,--pair $(corner) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
 	    $(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_underated.lib) > $(HANDOFF_DIR)/liberty_derates.txt
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --def $(LAYOUT_DIR)/final.def \
-	  --constraints constraints --corner-lib SS $(firstword $(SLOW_CELL_LIBS)) \
+	  --constraints constraints --constraint-name $(notdir $(SDC_PREFIX)) --corner-lib SS $(firstword $(SLOW_CELL_LIBS)) \
 	  --corner-lib FF $(firstword $(FAST_CELL_LIBS)) | tee $(HANDOFF_DIR)/view_check.txt
 	cd $(HANDOFF_DIR) && { \
 	  echo "# $(DESIGN_NAME) hand-off views, sha256 of each file"; \
@@ -625,6 +630,43 @@ eco-signoff-run: eco
 	  | tee $(ECO_SIGNOFF_DIR).log
 
 # ----------------------------------------------------------------------
+# Speed grade 938: the release 1.1 function at 1.066 ns
+# ----------------------------------------------------------------------
+
+# The grade builds the patched sources of release 1.1 in a folder of its
+# own, with its own constraints and flow settings, through the release's
+# recipes. Neither release reads any file of the grade.
+G938_DIR         = build/g938
+G938_SIGNOFF_DIR = build/signoff_938
+G938_VARIABLES = \
+  FLOW_CONFIG=flow/config_938.mk SDC_PREFIX=constraints/$(DESIGN_NAME)_938 LAYOUT_SDC=flow/layout_938.sdc \
+  SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_938.toml RTL_DIR=$(ECO_SRC)/rtl \
+  SYNTH_DIR=$(G938_DIR)/synth FLOW_DIR=$(G938_DIR)/flow PLACE_DIR=$(G938_DIR)/place \
+  STAMP_DIR=$(G938_DIR)/stamps CI_DIR=$(G938_DIR)/ci LAYOUT_DIR=$(G938_DIR)/layout \
+  HANDOFF_DIR=$(G938_DIR)/handoff PICTURE_DIR=$(G938_DIR)/pictures CHECKS_DIR=$(G938_DIR)/checks \
+  LAYOUT_CHECK_DIR=$(G938_DIR)/checks/layout OWN_CHECKS_LOG=$(G938_DIR)/own_checks.log \
+  RESET_X_PLUSARGS=+core_period_ns=1.066 $(G938_TOOL_VARIABLES)
+
+# Each goal of the release, on the grade: g938-place, g938-gds and so on.
+G938_GOALS = synth floorplan global_place place cts grt route gds handoff ci-flow equiv \
+             own-checks layout-targets lane-stages reset-x path-classes
+
+.PHONY: g938 g938-signoff-run g938-record-pictures $(addprefix g938-,$(G938_GOALS))
+
+g938: g938-gds
+
+$(addprefix g938-,$(G938_GOALS)): g938-%: eco-sources
+	$(MAKE) --no-print-directory $* $(G938_VARIABLES)
+
+g938-signoff-run: g938-gds
+	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --record --out $(G938_SIGNOFF_DIR) 2>&1 \
+	  | tee $(G938_SIGNOFF_DIR).log
+
+g938-record-pictures: g938-gds g938-place
+	cp $(G938_DIR)/pictures/$(DESIGN_NAME)_placed.png runs/$(DESIGN_NAME)_938_placed.png
+	cp $(G938_DIR)/pictures/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_938_routed.png
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -673,7 +715,7 @@ own-checks:
 
 clean-flow:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) \
-	  $(PICTURE_DIR) $(ECO_DIR)
+	  $(PICTURE_DIR) $(ECO_DIR) $(G938_DIR)
 include ci.mk
 include tools/checks.mk
 include scripts/checks.mk

@@ -1011,3 +1011,122 @@ equivalence                each netlist is proven equal to the RTL, with
 
 The figures in this document are estimates from the requirements and the
 kit. Measured figures are kept in the run records.
+
+13 Speed grade 938
+==================
+
+The 938 grade is a second implementation of the release 1.1 function
+(the RTL with the release 1.1 patch applied) for a memory controller
+that runs LPDDR5X at 7,500 MT/s on the same 32-bit channel. Its fabric
+clock, divided by eight, is 937.5 MHz, so compressed data still arrives
+at 32 bytes per cycle on clk_core with no crossing. Releases 1.0 and 1.1
+at 850 MHz are unchanged and are built from the same checkout.
+
+13.1 Clocks
+-----------
+
+Only the clk_core period of func mode changes. The following table gives
+the grade's clocks beside those of release 1.1.
+
+========  =====  ======================  ======================
+Clock     Mode   Release 1.1             938 grade
+========  =====  ======================  ======================
+clk_core  func   1.176 ns (850.3 MHz)    1.066 ns (938.1 MHz)
+clk_host  func   2.000 ns (500 MHz)      2.000 ns (500 MHz)
+clk_core  shift  10.0 ns (100 MHz)       10.0 ns (100 MHz)
+clk_host  shift  10.0 ns (100 MHz)       10.0 ns (100 MHz)
+========  =====  ======================  ======================
+
+A period of 1.066 ns is 938.1 MHz, which is at least the controller's
+937.5 MHz (1.0667 ns). The setup uncertainty stays 35 ps on clk_core and
+60 ps on clk_host, and the hold uncertainty 8 ps, so a clk_core register
+path has 1,066 - 35 = 1,031 ps, which is 110 ps less than the 1,141 ps
+of release 1.1.
+
+13.2 Budgets that move
+----------------------
+
+The following table derives the figures that follow from the period.
+
+=============================  ==================================  ==================================
+Figure                         Release 1.1                         938 grade
+=============================  ==================================  ==================================
+clk_core register path         1,176 - 35 = 1,141 ps               1,066 - 35 = 1,031 ps
+s_axis_* port to register      1,176 - 530 - 35 = 611 ps           1,066 - 530 - 35 = 501 ps
+s_axis_tready register to      611 ps                              501 ps
+port
+crossing and reset port bound  1,176 ps                            1,066 ps
+record rate at 228 cycles      268.1 ns per record                 243.0 ns per record
+record_cycles limit, 236       277.5 ns                            251.6 ns
+=============================  ==================================  ==================================
+
+The input budget outside the block stays 530 ps, so the whole 110 ps
+comes out of the block's side of the s_axis ports.
+
+13.3 Reset length
+-----------------
+
+The minimum reset length stays 16 clk_host cycles (32 ns) for each
+reset alone and for both together. Only the clk_core steps of the
+derivation in section 2.2 shrink, as the following table shows.
+
+======================================  ===================  ===================
+Step at the grade's clock               rst_host_n alone     rst_core_n alone
+======================================  ===================  ===================
+reset synchronizer and gated banks      2 clk_host, 4.0 ns   2 clk_core, 2.1 ns
+handshake into the other domain         4 clk_core, 4.3 ns   4 clk_host, 8.0 ns
+cleared pointer back into the domain    4 clk_host, 8.0 ns   4 clk_core, 4.3 ns
+pointer change in flight                4 + 4 cycles,        4 + 4 cycles,
+                                        12.3 ns              12.3 ns
+total                                   28.5 ns              26.7 ns
+======================================  ===================  ===================
+
+In clk_core cycles the minimum is 31 cycles at the grade's clock
+(33.0 ns), because 30 cycles are 31.98 ns, short of 32 ns. A source
+that counts the reset in clk_core cycles must therefore hold it for 31.
+
+13.4 Targets that stay
+----------------------
+
+Every other target of the specification holds for the grade unchanged,
+as the following table lists.
+
+======================================  ==================================================
+Target                                  Value, as in release 1.1
+======================================  ==================================================
+aging derate and on-chip variation      +6% late on cells at SS on top of 5% OCV; hold at
+                                        FF unaged
+transition limits                       75 ps on data nets, 60 ps on clock nets
+clock trunk layers                      non-leaf clock wire on M5 to M7 only
+uncertainty                             35 ps setup on clk_core, 60 ps on clk_host, 8 ps
+                                        hold
+clk_host and scan shift                 500 MHz, and 100 MHz in shift mode
+m_axis budgets                          1,000 ps outside, 940 ps inside
+insertion delay and skew                at most 350 ps and 80 ps in each domain
+SLVT share                              at most 28% of instances
+static IR drop                          at most 2% on each rail
+outline                                 die 280.828 x 201.738 um (at most 56,654 um2),
+                                        the pin sides and the pin order of section 7
+scan                                    full scan, 16 chains within 10% of their mean
+record_cycles                           at most 236 cycles
+======================================  ==================================================
+
+13.5 Power and IR drop
+----------------------
+
+Release 1.1 measured 73.5 mW and 0.74% of IR drop, with 55.3 mW in the
+macros and 1.6 mW of leakage. Nearly all of the rest switches on
+clk_core, so its dynamic power rises by 1,176 / 1,066 = 1.10 at the
+grade's clock. That gives an estimate of about 81 mW. The IR figure
+uses the fixed macro powers of the requirements, so only the logic's
+share rises, and the drop is estimated at about 0.8%. Both stay
+estimates until the grade's sign-off run measures them, and the macro
+figures rest on the typical-only SRAM models.
+
+13.6 Implementation
+-------------------
+
+The grade has its own constraints (the cdec_slice_938 mode files), flow
+settings, design description and build folder, and takes nothing from
+the files of releases 1.0 and 1.1 that would change them. Its closure is
+recorded in the grade's run records.

@@ -251,6 +251,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the mode constraints")
+    parser.add_argument("--constraint-name", help="name of the mode constraints before _MODE.sdc (default: the design)")
     parser.add_argument("--corner-lib", nargs=2, action="append", required=True, metavar=("CORNER", "LIBERTY"))
     options = parser.parse_args()
 
@@ -362,7 +363,7 @@ def main():
         if not present[name]:
             continue
         written = (folder / name).read_text()
-        committed = (Path(options.constraints) / f"{design}_{mode}.sdc").read_text()
+        committed = (Path(options.constraints) / f"{options.constraint_name or design}_{mode}.sdc").read_text()
         clocks, cases = mode_settings(written)
         expected_clocks, expected_cases = mode_settings(committed)
         checks.expect(f"{name} has the mode's clocks", clocks == expected_clocks, str(clocks))

@@ -61,7 +61,7 @@ LAYOUT_CHECK     = openroad -no_splash -exit -threads $(NUM_THREADS)
 
 # The clock-layer report of the hand-off: insertion delay and skew at
 # both corners, and the layers of the non-leaf clock wire.
-CLOCK_CHECK_ENV = $(LAYOUT_CHECK_ENV) SDC_FILE=constraints/$(DESIGN_NAME)_func.sdc SIGNOFF_MODE=func \
+CLOCK_CHECK_ENV = $(LAYOUT_CHECK_ENV) SDC_FILE=$(FUNC_SDC) SIGNOFF_MODE=func \
   INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
   SPEF_FILE=$(LAYOUT_CHECK_DIR)/layout.spef
 
@@ -105,7 +105,7 @@ aging-derate: $(CHECKED_DEF) $(GRADE_TCL)
 	  && sed -f $(GRADE_EDIT) $(GRADE_TCL) > $(GRADE_CHECK_DIR)/build/grade/grade.tcl)
 	status=0; \
 	for mode in func shift; do \
-	  env $(LAYOUT_CHECK_ENV) LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(CHECKED_SDC_DIR)/$(DESIGN_NAME)_$$mode.sdc \
+	  env $(LAYOUT_CHECK_ENV) LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(CHECKED_SDC_DIR)/$(notdir $(SDC_PREFIX))_$$mode.sdc \
 	    SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS SIGNOFF_MODE=$$mode \
 	    CELL_LATE_MIN=$(CELL_LATE_MIN) MACRO_LATE_MIN=$(MACRO_LATE_MIN) NET_LATE_MIN=$(NET_LATE_MIN) \
 	    REPORT_FILE=$(LAYOUT_CHECK_DIR)/aging_$$mode.txt \
@@ -127,7 +127,27 @@ layout-targets: clock-targets area-targets aging-derate
 lane-stages: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	env KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CHECK_LEFS)" DEF_FILE=$< LIB_FILES="$(SLOW_LIBS)" \
-	  SDC_FILE=constraints/$(DESIGN_NAME)_func.sdc SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
+	  SDC_FILE=$(FUNC_SDC) SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
 	  REPORT_FILE=$(LAYOUT_CHECK_DIR)/lane_stages.txt \
 	  $(LAYOUT_CHECK) scripts/lane_stages.tcl > $(LAYOUT_CHECK_DIR)/lane_stages.log 2>&1
 	cat $(LAYOUT_CHECK_DIR)/lane_stages.txt
+
+# ----------------------------------------------------------------------
+# Setup slack by path class
+# ----------------------------------------------------------------------
+
+.PHONY: path-classes
+
+# Failing endpoints by path class, on the placed DEF by default or on
+# the DEF and SPEF given.
+PATH_CLASS_DEF  ?= $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
+PATH_CLASS_SPEF ?=
+
+path-classes: $(PATH_CLASS_DEF)
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	env KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CHECK_LEFS)" DEF_FILE=$< SPEF_FILE=$(PATH_CLASS_SPEF) LIB_FILES="$(SLOW_LIBS)" \
+	  SDC_FILE=$(FUNC_SDC) SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
+	  REPORT_FILE=$(LAYOUT_CHECK_DIR)/path_classes.txt \
+	  $(LAYOUT_CHECK) scripts/path_classes.tcl > $(LAYOUT_CHECK_DIR)/path_classes.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_CHECK_DIR)/path_classes.log; exit 1; }
+	cat $(LAYOUT_CHECK_DIR)/path_classes.txt

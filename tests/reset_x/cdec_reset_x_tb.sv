@@ -74,9 +74,13 @@ module cdec_reset_x_tb;
   // Clocks
   // ====================================================================
 
+  // A grade with its own clock gives its period as +core_period_ns.
+  real core_period_ns;
+
   initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns)) core_period_ns = CORE_PERIOD_NS;
     clk_core = 1'b0;
-    forever #(CORE_PERIOD_NS / 2.0) clk_core = !clk_core;
+    forever #(core_period_ns / 2.0) clk_core = !clk_core;
   end
 
   initial begin
@@ -213,6 +217,7 @@ module cdec_reset_x_tb;
     if (in_taken == 0) begin
       fail("no input beat was accepted, so traffic never ran");
     end
+    $display("reset_x: clk_core period %0.3f ns, clk_host period %0.3f ns", core_period_ns, HOST_PERIOD_NS);
     $display("reset_x: reset %0d clk_host cycles, %0d clk_core and %0d clk_host cycles checked, %0d beats in, %0d beats out, %0d unknown",
              reset_cycles, core_checked, host_checked, in_taken, out_taken, errors);
     if (errors == 0) begin
