@@ -16,13 +16,18 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 read_def $::env(DEF_FILE)
-read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
+
+# A routed layout has its tree, so the port budgets count from the
+# tree's mean arrival.
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   set parasitics "SPEF, propagated clocks"
 } else {
+  read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
   set parasitics "placement estimate, ideal clocks"
 }
