@@ -90,8 +90,8 @@ foreach cell [lrange [all_registers -clock clk_core -edge_triggered] 0 499] {
     }
     if {$late > $net_delay_best} {
       set net_delay_best $late
-      set register_output $output
-      set register_load   $load
+      set net_output $output
+      set net_load   $load
     }
   }
 }
@@ -99,7 +99,7 @@ foreach cell [lrange [all_registers -clock clk_core -edge_triggered] 0 499] {
 set arcs [dict create \
   register [list $register_clock $register_output] \
   macro    [list $macro_clock $macro_output] \
-  net      [list $register_output $register_load]]
+  net      [list $net_output $net_load]]
 
 set derated {}
 dict for {name ends} $arcs {
