@@ -105,10 +105,13 @@ ORFS = env $(TIMING_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR = env $(TIMING_ENV) CDEC_ROOT=$(CURDIR) $(PNR_COMMAND)
 
 # Scripts and settings of each stage. A stage's stamp holds them, its
-# own sections of config.mk and the DEF of the stage before it.
+# own sections of config.mk and the DEF of the stage before it. A build
+# with hooks of its own names them in the EXTRA lists.
+CTS_EXTRA_FILES =
 FLOORPLAN_FILES = flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/write_def.tcl $(LAYOUT_SDC)
 PLACE_FILES     = flow/pins.tcl flow/scan_stitch.tcl
-CTS_FILES       = flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/report_stage.tcl flow/clock_report.tcl $(SHIFT_SDC)
+CTS_FILES       = flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/report_stage.tcl flow/clock_report.tcl $(SHIFT_SDC) \
+                  $(CTS_EXTRA_FILES)
 GRT_FILES       = flow/grt_post.tcl flow/report_stage.tcl flow/clock_report.tcl
 ROUTE_FILES     =
 FINAL_FILES     = flow/final_pre.tcl flow/final_post.tcl flow/report_stage.tcl flow/clock_report.tcl scripts/clock_layers.py
@@ -645,7 +648,7 @@ G938_VARIABLES = \
   STAMP_DIR=$(G938_DIR)/stamps CI_DIR=$(G938_DIR)/ci LAYOUT_DIR=$(G938_DIR)/layout \
   HANDOFF_DIR=$(G938_DIR)/handoff PICTURE_DIR=$(G938_DIR)/pictures CHECKS_DIR=$(G938_DIR)/checks \
   LAYOUT_CHECK_DIR=$(G938_DIR)/checks/layout OWN_CHECKS_LOG=$(G938_DIR)/own_checks.log \
-  RESET_X_PLUSARGS=+core_period_ns=1.066 $(G938_TOOL_VARIABLES)
+  CTS_EXTRA_FILES=flow/cts_post_938.tcl RESET_X_PLUSARGS=+core_period_ns=1.066 $(G938_TOOL_VARIABLES)
 
 # Each goal of the release, on the grade: g938-place, g938-gds and so on.
 G938_GOALS = synth floorplan global_place place cts grt route gds handoff ci-flow equiv \

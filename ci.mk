@@ -5,7 +5,7 @@
 CI_FUNCTION_DIR = build/ci_function
 CI_RESULTS      = build/ci_results
 
-.PHONY: ci ci-model ci-function ci-function-eco ci-layout
+.PHONY: ci ci-model ci-function ci-function-eco ci-layout ci-layout-938
 
 # The function checks and the layout steps share no files, so they run
 # side by side; each records its own outcome. The layout steps run
@@ -15,12 +15,16 @@ ci:
 	rm -rf $(CI_RESULTS)
 	mkdir -p $(CI_RESULTS)
 	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_RESULTS)/function.log 2>&1 & \
 	  function_job=$$!; \
+	  $(MAKE) --no-print-directory ci-layout-938 > $(CI_RESULTS)/layout_938.log 2>&1 & \
+	  grade_job=$$!; \
 	  $(MAKE) --no-print-directory ci-layout; \
 	  $(MAKE) --no-print-directory ci-function-eco > $(CI_RESULTS)/function_eco.log 2>&1; \
 	  wait $$function_job; \
-	  cat $(CI_RESULTS)/function.log $(CI_RESULTS)/function_eco.log
+	  wait $$grade_job; \
+	  cat $(CI_RESULTS)/function.log $(CI_RESULTS)/function_eco.log $(CI_RESULTS)/layout_938.log
 	python3 scripts/ci_summary.py $(CI_RESULTS)
 
 ci-model:
@@ -30,14 +34,23 @@ ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_FUNCTION_DIR) \
 	  && touch $(CI_RESULTS)/function.pass || touch $(CI_RESULTS)/function.fail
 
-# The bench of release 1.1 on the patched RTL, model and cases.
+# The bench of release 1.1 on the patched RTL, model and cases, which the
+# ci goal makes first. The grade's steps make them too when they are
+# out of date, so this step does not, to keep the two from racing.
 CI_FUNCTION_ECO_DIR = build/ci_function_eco
 
 ci-function-eco:
-	$(MAKE) --no-print-directory eco-sources \
+	test -f $(ECO_SRC)/sources.done \
 	  && signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench -j 6 --out $(CI_FUNCTION_ECO_DIR) \
 	  && touch $(CI_RESULTS)/function_eco.pass || touch $(CI_RESULTS)/function_eco.fail
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow && touch $(CI_RESULTS)/layout.pass || touch $(CI_RESULTS)/layout.fail
 	$(MAKE) --no-print-directory equiv && touch $(CI_RESULTS)/equiv.pass || touch $(CI_RESULTS)/equiv.fail
+
+# The 938 grade's flow through placement, its early sign-off run and the
+# equivalence of its placed netlist, with the same checks as release
+# 1.0's. It reads the patched sources that the ci goal makes first.
+ci-layout-938:
+	$(MAKE) --no-print-directory g938-ci-flow && touch $(CI_RESULTS)/layout_938.pass || touch $(CI_RESULTS)/layout_938.fail
+	$(MAKE) --no-print-directory g938-equiv && touch $(CI_RESULTS)/equiv_938.pass || touch $(CI_RESULTS)/equiv_938.fail

@@ -75,7 +75,8 @@ export POST_GLOBAL_PLACE_TCL = $(CDEC_ROOT)/flow/scan_stitch.tcl
 # ----------------------------------------------------------------------
 
 export PRE_CTS_TCL  = $(CDEC_ROOT)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(CDEC_ROOT)/flow/cts_post.tcl
+# The grade's hook keeps the input port buffers, then runs the release's.
+export POST_CTS_TCL = $(CDEC_ROOT)/flow/cts_post_938.tcl
 
 # The tree is built of SLVT buffers, whose shorter stages keep the
 # insertion delay to the far corner within the limit.

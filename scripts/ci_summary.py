@@ -6,7 +6,7 @@
 import sys
 from pathlib import Path
 
-STEPS = ["model", "function", "function_eco", "layout", "equiv"]
+STEPS = ["model", "function", "function_eco", "layout", "equiv", "layout_938", "equiv_938"]
 
 folder = Path(sys.argv[1])
 passed = []
