@@ -673,30 +673,50 @@ g938-record-pictures: g938-gds g938-place
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every stage of both releases again from the committed files, then the
-# whole sign-off run and the own checks of each. Each run writes its
-# figures to runs/signoff.csv, which is committed with its record. The
-# two runs go side by side on four jobs each, the second 20 minutes
-# after the first. In run 21 (runs/eco_1_1.rst, section 7) the machine
-# held at most 44.1 GB used of its 47 GB while both ran, so nothing
-# else of size should run beside them.
-SIGNOFF_JOBS     = 4
-SIGNOFF_STAGGER_S = 1200
+# Every stage of both releases and of the 938 grade again from the
+# committed files, then the whole sign-off run and the own checks of
+# each. Each run writes its figures to runs/signoff.csv, which is
+# committed with its record. At most two runs go side by side, on four
+# jobs each: release 1.0 and then the grade in one slot, and the ECO in
+# the other. The ECO starts once release 1.0 is past its timing,
+# routing and RTL checks, which take most of the memory; two runs whose
+# starts lay 20 minutes apart reached 44.1 GB used of the machine's 47
+# (run 21). Used memory (free -m) is sampled every 15 s, and its peak
+# must stay below 40 GB.
+SIGNOFF_JOBS          = 4
+SIGNOFF_STAGGER_S     = 2700
+SIGNOFF_MEMORY        = build/signoff_memory.txt
+SIGNOFF_MEMORY_MAX_MB = 40000
 
 signoff:
+	date +%s > build/signoff_start.txt
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
 	$(MAKE) eco eco-handoff
-	status=0; \
-	{ $(MAKE) signoff-run > build/signoff_run.log 2>&1 || echo failed > build/signoff_run.status; } & \
-	release_job=$$!; \
+	$(MAKE) g938 g938-handoff
+	rm -f build/signoff_run*.status
+	{ while true; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ { print $$3 }')"; sleep 15; done; } \
+	  > $(SIGNOFF_MEMORY) & \
+	sampler=$$!; \
+	{ $(MAKE) signoff-run > build/signoff_run.log 2>&1 || echo failed > build/signoff_run.status; \
+	  $(MAKE) g938-signoff-run > build/signoff_run_938.log 2>&1 || echo failed > build/signoff_run_938.status; } & \
+	first_slot=$$!; \
 	sleep $(SIGNOFF_STAGGER_S); \
-	$(MAKE) eco-signoff-run || status=1; \
-	wait $$release_job; \
-	cat build/signoff_run.log; \
-	test ! -e build/signoff_run.status || status=1; \
+	$(MAKE) eco-signoff-run > build/signoff_run_eco.log 2>&1 || echo failed > build/signoff_run_eco.status; \
+	wait $$first_slot; \
+	kill $$sampler
+	cat build/signoff_run.log build/signoff_run_eco.log build/signoff_run_938.log
+	status=0; \
+	for run in signoff_run signoff_run_eco signoff_run_938; do \
+	  if [ -e build/$$run.status ]; then echo "sign-off failed: $$run"; status=1; fi; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) g938-own-checks || status=1; \
+	peak=$$(sort -n -k2 $(SIGNOFF_MEMORY) | tail -n 1 | cut -d' ' -f2); \
+	echo "sign-off memory: peak $$peak MB used, limit $(SIGNOFF_MEMORY_MAX_MB) MB"; \
+	test -n "$$peak" && test "$$peak" -lt $(SIGNOFF_MEMORY_MAX_MB) || { echo "sign-off memory: over the limit"; status=1; }; \
+	echo "sign-off total time: $$(( $$(date +%s) - $$(cat build/signoff_start.txt) )) s"; \
 	exit $$status
 
 signoff-run:

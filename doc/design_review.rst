@@ -218,3 +218,43 @@ The runs that cover each row are run 21, the whole sign-off run of the
 ECO configuration (bench 16 of 16, equiv, frozen 7 of 7, goals and
 clocks passed), and run 22, its release run with the bench of commit
 77d7906 (``runs/eco_1_1.rst``, section 7).
+
+4 Review of the 938 grade
+=========================
+
+The plan of the 938 grade, the release 1.1 function closed at 1.066 ns
+(specification, section 13), had a review of the same kind. The
+following table lists its findings.
+
+====  ===================================  ======  ===================================  ========================
+ID    Failing case                         Sev.    Fix                                  Covered by
+====  ===================================  ======  ===================================  ========================
+S1    The grade builds the 1.1 function,   medium  The budget starts from release 1.1   run 23, the trial
+      whose worst path (walk into an               and from a trial placement of the    placement at 1.066 ns
+      entry's 12-bit bases adder) had              patched RTL at 1.066 ns, with the    with WNS and TNS by path
+      +37.7 ps in sign-off at 850 MHz;             entry-sum adders as their own path   class (entry sums, table
+      110 ps less period gives -72 to              class.                               read and series window
+      -89 ps, not the 34 ps derived from                                                met; 18 endpoints of
+      release 1.0.                                                                      other classes at -59.9
+                                                                                        ps, closed by repair)
+S2    The GDS writer stamps the time, so   medium  Each released build is compared by   run 25: both DEFs equal
+      no rebuild of release 1.0 repeats            DEF checksum and by a layer XOR of   to run 21's by
+      its GDS checksum, and a checksum             the GDS with no difference           checksum, both GDS XORs
+      proof of an unchanged build can't            (scripts/gds_xor.py, seen to fail    empty
+      pass.                                        on release 1.0 against 1.1).
+S3    An RTL change for the grade in the   medium  The grade's files stand apart        run 25: ECO frozen check
+      1.1 patch leaves release 1.0's DEF           (constraints, flow settings, hook,   passed on the rebuilt
+      unchanged, but the ECO then                  design description, build folder),   ECO; no RTL change was
+      synthesizes other RTL and its                the comparison covers the ECO's      needed for the grade
+      frozen except list no longer                 DEF, GDS and frozen check, and an
+      matches.                                     RTL change for the grade alone
+                                                   would stand in a patch of its own.
+S4    30 clk_core cycles at 1.066 ns are   medium  The specification states 31 clk_core run 26: the grade's bench,
+      31.98 ns, short of 32 ns; the                cycles (33.0 ns); the grade has its  gate-level, mutant and
+      four-state reset bench fixed                 own design description at 1.066 ns;  power runs at 1.066 ns,
+      clk_core at 1.176 ns, and a grade            the four-state reset bench takes     and its four-state reset
+      configuration that reused the 1.1            +core_period_ns with the released    run at 1.066 ns in the
+      description would run every                  period as default.                   grade's own checks
+      simulation at 850 MHz and pass
+      with power about 10% low.
+====  ===================================  ======  ===================================  ========================

@@ -20,7 +20,7 @@ The block has the ports listed in the following table and no others.
 =================== ===== ======= ==========================================
 Port                Dir   Clock   Description
 =================== ===== ======= ==========================================
-clk_core            in    -       core clock, 850 MHz
+clk_core            in    -       core clock, 850 MHz (938.1 MHz in the 938 grade)
 clk_host            in    -       host clock, 500 MHz, asynchronous
 rst_core_n          in    async   core reset, active low
 rst_host_n          in    async   host reset, active low
@@ -425,6 +425,32 @@ sends, and their number, are not specified, because the banks behind
 the open clock gates take new values at every edge. Functional
 operation starts again once scan_en and test_mode are 0 and both resets
 have been asserted together for the minimum length of section 3.1.
+
+3.3 Speed grade 938
+-------------------
+
+The 938 grade has the ports, behaviour and reset effects of release 1.1
+with a faster clk_core. The following table gives its clock and reset
+figures beside those of release 1.1 (derived in the cdec_slice
+specification, section 13).
+
+============================  ==========================  ==========================
+Figure                        Release 1.1                 938 grade
+============================  ==========================  ==========================
+clk_core in func mode         1.176 ns (850.3 MHz)        1.066 ns (938.1 MHz)
+clk_host                      2.000 ns (500 MHz)          2.000 ns (500 MHz)
+clk_core and clk_host, shift  10 ns (100 MHz)             10 ns (100 MHz)
+s_axis input delay, outside   530 ps                      530 ps
+s_axis and s_axis_tready,     611 ps                      501 ps
+inside the block
+reset minimum length          16 clk_host cycles (32 ns)  16 clk_host cycles (32 ns)
+the same in clk_core cycles   28 (32.9 ns)                31 (33.0 ns)
+record rate at 228 cycles     268.1 ns per record         243.0 ns per record
+============================  ==========================  ==========================
+
+A source that counts the reset length in clk_core cycles holds it for
+31 cycles at the grade's clock, because 30 cycles are 31.98 ns, short
+of 32 ns.
 
 4 Records
 =========
