@@ -661,8 +661,10 @@ g938: g938-gds
 $(addprefix g938-,$(G938_GOALS)): g938-%: eco-sources
 	$(MAKE) --no-print-directory $* $(G938_VARIABLES)
 
+# The grade is judged with the release bars, so that the run of make
+# signoff is also the grade's release run on that build.
 g938-signoff-run: g938-gds
-	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --record --out $(G938_SIGNOFF_DIR) 2>&1 \
+	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --release --record --out $(G938_SIGNOFF_DIR) 2>&1 \
 	  | tee $(G938_SIGNOFF_DIR).log
 
 g938-record-pictures: g938-gds g938-place
