@@ -136,7 +136,9 @@ config_sections = $(shell awk -v pattern='^($(1))$$' \
 # A stamp holds the hash of a stage's input files and settings, and is
 # rewritten only when that hash changes. Stages then redo when an
 # input's content changes, never for its date alone. A stage whose
-# database has gone loses its stamp, so that it is redone as well.
+# database has gone loses its stamp, so that it is redone as well. Two
+# make calls on one build folder race on its stamps, so run one at a
+# time there.
 define write_stamp
 	@mkdir -p $(@D)
 	@printf '%s\n' '$(subst ','\'',$(2))' > $@.settings

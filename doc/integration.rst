@@ -613,3 +613,58 @@ constraints             the same budgets from the same SDC source; the
 timing and power        the figures of sections 3, 6 and 7 for release 1.1 are
                         those of the ECO's sign-off run (``runs/eco_1_1.rst``)
 ======================  =========================================================
+
+11 Speed grade 938
+==================
+
+The 938 grade is the release 1.1 function closed at a clk_core period
+of 1.066 ns (938.1 MHz), for a memory controller that runs LPDDR5X at
+7,500 MT/s on the same 32-bit channel (cdec_slice specification,
+section 13). Ports, pins and their order, outline, supplies, the grade
+set-up, beat order and handshakes stay as in release 1.1. The layout is
+a separate implementation, so its cells, chains and tree differ from
+release 1.1's.
+
+The following table gives the clock and reset figures of the grade
+beside those of release 1.1. The measured figures of the grade come
+from the own checks of its build (run 26, ``runs/grade_938.rst``).
+
+===================================  ==========================  ==========================
+Figure                               Release 1.1                 938 grade
+===================================  ==========================  ==========================
+clk_core period, func                1.176 ns (850.3 MHz)        1.066 ns (938.1 MHz)
+clk_host period                      2.000 ns (500 MHz)          2.000 ns (500 MHz)
+shift mode, both clocks              10 ns (100 MHz)             10 ns (100 MHz)
+setup uncertainty, clk_core          35 ps                       35 ps
+s_axis_* outside, max / min          530 / 0 ps                  530 / 0 ps
+s_axis_* inside the block            611 ps                      501 ps
+m_axis_* outside, max / min          1,000 / 0 ps                1,000 / 0 ps
+crossing and reset port bound        1,176 ps                    1,066 ps
+reset minimum length                 16 clk_host cycles (32 ns)  16 clk_host cycles (32 ns)
+the same in clk_core cycles          28 (32.9 ns)                31 (33.0 ns)
+clk_core insertion, SS derated       321.5 ps                    313.3 ps
+clk_core skew, SS                    35.3 ps                     23.3 ps
+clk_host insertion, SS derated       225.4 ps                    215.4 ps
+clk_host skew, SS                    19.9 ps                     19.8 ps
+===================================  ==========================  ==========================
+
+The chip team updates what the following table lists for the grade.
+
+======================  =========================================================
+Item                    Change for the 938 grade
+======================  =========================================================
+clock                   clk_core at 1.066 ns; the chip's tree balances the memory
+                        controller against the grade's insertion delay
+reset                   a reset counted in clk_core cycles is held for 31
+views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner,
+                        the SDC of each mode and the aged timing reports come
+                        from ``build/g938/handoff/`` (``make g938-handoff``),
+                        with a manifest that names the commit
+constraints             ``constraints/cdec_slice_938_func.sdc`` and
+                        ``_shift.sdc``; the hand-off SDC of each mode names as
+                        -reference_pin the register at the mean clock arrival
+                        of the grade's tree
+scan                    16 chains of 1,705 to 1,706 flops; the test patterns
+                        and chain lists are generated from the grade's netlist
+                        and ``build/g938/place/scan_chains.txt``
+======================  =========================================================
