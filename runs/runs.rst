@@ -85,6 +85,20 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
 22  run 21's build at commit 77d7906    sign-off of  +37.7  0    +6.2  0        0     36,958
     (1.1 bench), release run of the     the ECO
     ECO configuration
+23  938 grade, trial at 1.066 ns:      placement    -59.9  -269 --    --       --    --
+    synthesis and placement of the
+    1.1 RTL (``grade_938.rst``)
+    the same, to GDS                    final        +24.5  0    +7.4  0        0     36,608
+    the same, slack and electrical      sign-off of  +36.7  0    +10.5 0        --    36,608
+    checks; 36 ports without buffer     slack,
+                                        electrical
+24  938 grade, input port buffers kept  final        +29.6  0    +7.8  0        0     36,592
+    the same, slack and electrical      sign-off of  +35.7  0    +10.1 0        --    36,592
+    checks                              slack,
+                                        electrical
+25  releases 1.0 and 1.1 rebuilt at     frozen check --     --   --    --       --    --
+    commit f1c041e: DEFs equal to run   of the ECO
+    21's, GDS XOR empty
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -92,6 +106,11 @@ and run 8 at one; the others met it. The slacks of runs 13 to 18 are
 sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
+
+Runs 23 to 26 are the 938 grade (``grade_938.rst``). Run 23's placement
+figures are by path class with ideal clocks; its final figures and run
+24's are the flow's, and the sign-off ones the worst of every mode and
+corner in the slack check.
 
 Runs 19 to 22 are the release 1.1 ECO on the routed database of run
 18's layout. The figures of runs 19 and 20 are the flow's final report
