@@ -249,12 +249,12 @@ S3    An RTL change for the grade in the   medium  The grade's files stand apart
       frozen except list no longer                 DEF, GDS and frozen check, and an
       matches.                                     RTL change for the grade alone
                                                    would stand in a patch of its own.
-S4    30 clk_core cycles at 1.066 ns are   medium  The specification states 31 clk_core run 26: the grade's bench,
-      31.98 ns, short of 32 ns; the                cycles (33.0 ns); the grade has its  gate-level, mutant and
-      four-state reset bench fixed                 own design description at 1.066 ns;  power runs at 1.066 ns,
-      clk_core at 1.176 ns, and a grade            the four-state reset bench takes     and its four-state reset
-      configuration that reused the 1.1            +core_period_ns with the released    run at 1.066 ns in the
-      description would run every                  period as default.                   grade's own checks
-      simulation at 850 MHz and pass
+S4    30 clk_core cycles at 1.066 ns are   medium  The specification states 31          run 26: the grade's bench,
+      31.98 ns, short of 32 ns; the                clk_core cycles (33.0 ns); the       gate-level, mutant and
+      four-state reset bench fixed                 grade has its own design             power runs at 1.066 ns,
+      clk_core at 1.176 ns, and a grade            description at 1.066 ns; the         and its four-state reset
+      configuration that reused the 1.1            four-state reset bench takes         run at 1.066 ns in the
+      description would run every                  +core_period_ns with the released    grade's own checks
+      simulation at 850 MHz and pass               period as default.
       with power about 10% low.
 ====  ===================================  ======  ===================================  ========================

@@ -1053,8 +1053,7 @@ Figure                         Release 1.1                         938 grade
 =============================  ==================================  ==================================
 clk_core register path         1,176 - 35 = 1,141 ps               1,066 - 35 = 1,031 ps
 s_axis_* port to register      1,176 - 530 - 35 = 611 ps           1,066 - 530 - 35 = 501 ps
-s_axis_tready register to      611 ps                              501 ps
-port
+s_axis_tready, register out    611 ps                              501 ps
 crossing and reset port bound  1,176 ps                            1,066 ps
 record rate at 228 cycles      268.1 ns per record                 243.0 ns per record
 record_cycles limit, 236       277.5 ns                            251.6 ns

@@ -2,9 +2,9 @@
 .. cts_sram_clocks.rst: SRAM clock pins on the register tree
 .. ======================================================================
 
-######################################
+#######################################
 Clock trees: SRAM clocks and tree cells
-######################################
+#######################################
 
 The eleven SRAM clock pins must be clocked with the registers around
 them, so that the SRAM paths see no skew of their own. Each pin has a

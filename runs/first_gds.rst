@@ -84,12 +84,12 @@ outside pin access lies on M5 to M7 (``runs/clock_trunk_layers.rst``).
 
 The chains were stitched by placement order after global placement.
 
-======== ======= ============= ===============
-Domain   Chains  Flops a chain Spread
-======== ======= ============= ===============
+======== ======= ============== ===============
+Domain   Chains  Flops a chain  Spread
+======== ======= ============== ===============
 clk_core 15      1,779 to 1,780 0.06%
-clk_host 1       394           --
-======== ======= ============= ===============
+clk_host 1       394            --
+======== ======= ============== ===============
 
 The clk_host domain has 394 scan flops, so the spread over all 16
 chains is 77.9% of the longest, against the 10% of the plan. No chain

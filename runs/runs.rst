@@ -85,15 +85,15 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
 22  run 21's build at commit 77d7906    sign-off of  +37.7  0    +6.2  0        0     36,958
     (1.1 bench), release run of the     the ECO
     ECO configuration
-23  938 grade, trial at 1.066 ns:      placement    -59.9  -269 --    --       --    --
+23  938 grade, trial at 1.066 ns:       placement    -59.9  -269 --    --       --    --
     synthesis and placement of the
     1.1 RTL (``grade_938.rst``)
-    the same, to GDS                    final        +24.5  0    +7.4  0        0     36,608
-    the same, slack and electrical      sign-off of  +36.7  0    +10.5 0        --    36,608
+23  the same, to GDS                    final        +24.5  0    +7.4  0        0     36,608
+23  the same, slack and electrical      sign-off of  +36.7  0    +10.5 0        --    36,608
     checks; 36 ports without buffer     slack,
                                         electrical
 24  938 grade, input port buffers kept  final        +29.6  0    +7.8  0        0     36,592
-    the same, slack and electrical      sign-off of  +35.7  0    +10.1 0        --    36,592
+24  the same, slack and electrical      sign-off of  +35.7  0    +10.1 0        --    36,592
     checks                              slack,
                                         electrical
 25  releases 1.0 and 1.1 rebuilt at     frozen check --     --   --    --       --    --

@@ -2,9 +2,9 @@
 .. signoff_closing.rst: closing whole sign-off run, SIGNOFF PASS
 .. ======================================================================
 
-#######################################
+########################################
 Closing whole sign-off run: SIGNOFF PASS
-#######################################
+########################################
 
 The closing run built commit 221b000 with ``make signoff`` in a clean
 clone whose build folder started empty: every stage from synthesis to
