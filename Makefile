@@ -656,18 +656,24 @@ G938_VARIABLES = \
 G938_GOALS = synth floorplan global_place place cts grt route gds handoff ci-flow equiv \
              own-checks layout-targets lane-stages reset-x path-classes
 
-.PHONY: g938 g938-signoff-run g938-record-pictures $(addprefix g938-,$(G938_GOALS))
+.PHONY: g938 g938-signoff-run g938-release-run g938-record-pictures $(addprefix g938-,$(G938_GOALS))
 
 g938: g938-gds
 
 $(addprefix g938-,$(G938_GOALS)): g938-%: eco-sources
 	$(MAKE) --no-print-directory $* $(G938_VARIABLES)
 
-# The grade is judged with the release bars, so that the run of make
-# signoff is also the grade's release run on that build.
 g938-signoff-run: g938-gds
-	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --release --record --out $(G938_SIGNOFF_DIR) 2>&1 \
+	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --record --out $(G938_SIGNOFF_DIR) 2>&1 \
 	  | tee $(G938_SIGNOFF_DIR).log
+
+# The release bars on the same build. Sign-off refuses --record beside
+# --release, so this is a run of its own.
+G938_RELEASE_DIR = build/signoff_938_release
+
+g938-release-run: g938-gds
+	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --release --out $(G938_RELEASE_DIR) 2>&1 \
+	  | tee $(G938_RELEASE_DIR).log
 
 g938-record-pictures: g938-gds g938-place
 	cp $(G938_DIR)/pictures/$(DESIGN_NAME)_placed.png runs/$(DESIGN_NAME)_938_placed.png
@@ -679,14 +685,16 @@ g938-record-pictures: g938-gds g938-place
 
 # Every stage of both releases and of the 938 grade again from the
 # committed files, then the whole sign-off run and the own checks of
-# each. Each run writes its figures to runs/signoff.csv, which is
-# committed with its record. At most two runs go side by side, on four
-# jobs each: release 1.0 and then the grade in one slot, and the ECO in
-# the other. The ECO starts once release 1.0 is past its timing,
-# routing and RTL checks, which take most of the memory; two runs whose
-# starts lay 20 minutes apart reached 44.1 GB used of the machine's 47
-# (run 21). Used memory (free -m) is sampled every 15 s, and its peak
-# must stay below 40 GB.
+# each, and the grade's release run on the same build. Each sign-off
+# run writes its figures to runs/signoff.csv, which is committed with
+# its record. At most two runs go side by side, on four jobs each:
+# release 1.0 and then the grade in one slot, the ECO and then the
+# grade's release run in the other. A run in the second slot starts at
+# least SIGNOFF_STAGGER_S after the run beside it, once that one is past
+# its timing, routing and RTL checks, which take most of the memory; two
+# runs whose starts lay 20 minutes apart reached 44.1 GB used of the
+# machine's 47 (run 21). Used memory (free -m) is sampled every 15 s,
+# and its peak must stay below 40 GB.
 SIGNOFF_JOBS          = 4
 SIGNOFF_STAGGER_S     = 2700
 SIGNOFF_MEMORY        = build/signoff_memory.txt
@@ -698,20 +706,24 @@ signoff:
 	$(MAKE) gds handoff
 	$(MAKE) eco eco-handoff
 	$(MAKE) g938 g938-handoff
-	rm -f build/signoff_run*.status
+	rm -f build/signoff_run*.status build/signoff_938_start.txt
 	{ while true; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ { print $$3 }')"; sleep 15; done; } \
 	  > $(SIGNOFF_MEMORY) & \
 	sampler=$$!; \
 	{ $(MAKE) signoff-run > build/signoff_run.log 2>&1 || echo failed > build/signoff_run.status; \
+	  date +%s > build/signoff_938_start.txt; \
 	  $(MAKE) g938-signoff-run > build/signoff_run_938.log 2>&1 || echo failed > build/signoff_run_938.status; } & \
 	first_slot=$$!; \
 	sleep $(SIGNOFF_STAGGER_S); \
 	$(MAKE) eco-signoff-run > build/signoff_run_eco.log 2>&1 || echo failed > build/signoff_run_eco.status; \
+	until [ -e build/signoff_938_start.txt ] && \
+	  [ $$(date +%s) -ge $$(( $$(cat build/signoff_938_start.txt) + $(SIGNOFF_STAGGER_S) )) ]; do sleep 60; done; \
+	$(MAKE) g938-release-run > build/signoff_run_938_release.log 2>&1 || echo failed > build/signoff_run_938_release.status; \
 	wait $$first_slot; \
 	kill $$sampler
-	cat build/signoff_run.log build/signoff_run_eco.log build/signoff_run_938.log
+	cat build/signoff_run.log build/signoff_run_eco.log build/signoff_run_938.log build/signoff_run_938_release.log
 	status=0; \
-	for run in signoff_run signoff_run_eco signoff_run_938; do \
+	for run in signoff_run signoff_run_eco signoff_run_938 signoff_run_938_release; do \
 	  if [ -e build/$$run.status ]; then echo "sign-off failed: $$run"; status=1; fi; \
 	done; \
 	$(MAKE) own-checks || status=1; \
