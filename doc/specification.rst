@@ -1118,8 +1118,8 @@ macros and 1.6 mW of leakage. Nearly all of the rest switches on
 clk_core, so its dynamic power rises by 1,176 / 1,066 = 1.10 at the
 grade's clock. That gives an estimate of about 81 mW. The IR figure
 uses the fixed macro powers of the requirements, so only the logic's
-share rises, and the drop is estimated at about 0.8%. Both stay
-estimates until the grade's sign-off run measures them, and the macro
+share rises, and the drop is estimated at about 0.8%. The grade's
+sign-off run measured 78.0 mW and 0.90% (run 26), and the macro
 figures rest on the typical-only SRAM models.
 
 13.6 Implementation

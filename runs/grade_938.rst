@@ -175,10 +175,61 @@ same two DEF checksums.
 5 Run 26: whole sign-off of all three
 =====================================
 
-This section is completed from the run's reports.
+Run 26 was ``make signoff`` in a clean clone of commit a402d16
+(``/usr/bin/time`` not used; start and end from the recipe). It rebuilt
+all three builds in about 15 minutes; the final DEFs of releases 1.0
+and 1.1 equal run 21's by checksum, and the grade's equals run 24's
+(90fc6994...). The following table gives the sign-off runs.
+
+============================  ===========================  ============================
+Run                           Verdict                      Figures
+============================  ===========================  ============================
+release 1.0                   SIGNOFF PASS, 28 passed      setup +82.3 ps, hold +11.0 ps
+release 1.1 (ECO)             SIGNOFF PASS, 29 passed      setup +37.7 ps, hold +6.2 ps,
+                                                           frozen 7 of 7, goals 6 of 6
+grade, in the recipe          refused at once              ``--record`` beside
+                                                           ``--release``
+grade, by hand, --record      SIGNOFF PASS, 28 passed      setup +35.7 ps, hold +10.1
+                                                           ps, 78.0 mW, IR 0.90%,
+                                                           mutants 26/30 and 16/20,
+                                                           5,013 s
+grade, by hand, --release     SIGNOFF PASS, 29 passed      record 16 of 16, 4,895 s
+============================  ===========================  ============================
+
+The recipe's line for the grade ran ``signoff run ... --release
+--record``, which sign-off refuses::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The grade's two runs were then started by hand in the same clone and
+build, the second 55 minutes after the first, and commit 9228701 puts
+them into ``make signoff`` in that order. Every own check of all three
+builds passed in the recipe (floorplan and scan targets, clock
+targets, clock layers, area targets, aging derate, scan shift with 0
+mismatches on all 16 chains, four-state reset at the build's clock).
+
+Used memory, sampled every 15 s, peaked at 37,870 MB while release
+1.0's run and the ECO's ran side by side, and at 37,868 MB while the
+grade's run and the ECO's did, below the 40 GB limit. The recipe took
+10,285 s (2 h 51 min) and the grade's release run ended at about
+4 h 30 min from the start.
+
+The aged timing report of the grade's hand-off (``func_SS.rpt``, flow
+extraction) gives::
+
+  setup  clk_core           29.6          0.0          0  u_arith.remainder[11]$_SDFF_PP0_/D
+  setup  clk_host          235.0          0.0          0  u_out_port.m_axis_tdata[134]$_SDFF_PP0_/D
+  setup  path delay        130.3          0.0          0  u_assembler.bases_sent[11]$_SDFFE_PP0P_/D
+  hold   clk_core           23.5          0.0          0  u_in_parser.skid_data[210]$_SDFF_PP0_/D
+
+and ``func_FF.rpt`` gives hold +10.3 ps on clk_core at
+g_lane[0].u_rans_lane.e1_carry[4].
 
 6 Not done
 ==========
 
-Capture at speed has no constraints of its own in any build. The SRAM
-figures rest on typical-only views and are estimates.
+A whole ``make signoff`` of commit 9228701, with the grade's two runs
+in the recipe, was not run. No GDS XOR was run on run 26's release
+builds; their DEF checksums equal run 21's. Capture at speed has no
+constraints of its own in any build. The SRAM figures rest on
+typical-only views and are estimates.

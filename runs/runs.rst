@@ -99,6 +99,10 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
 25  releases 1.0 and 1.1 rebuilt at     frozen check --     --   --    --       --    --
     commit f1c041e: DEFs equal to run   of the ECO
     21's, GDS XOR empty
+26  clean rebuild of all three, whole   sign-off     +35.7  0    +10.1 0        0     36,592
+    sign-off (commit a402d16); grade
+    runs by hand, SIGNOFF PASS and
+    release PASS
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -107,7 +111,7 @@ sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
 
-Runs 23 to 26 are the 938 grade (``grade_938.rst``). Run 23's placement
+Runs 23 to 26 are the 938 grade; run 26's figures are the grade's (``grade_938.rst``). Run 23's placement
 figures are by path class with ideal clocks; its final figures and run
 24's are the flow's, and the sign-off ones the worst of every mode and
 corner in the slack check.

@@ -13,6 +13,20 @@ cdec_slice,setup_slack_ns,0.082346
 cdec_slice,synth_cells,86067
 cdec_slice,timed_endpoints,116509
 cdec_slice,wire_length_um,909706
+cdec_slice_938,bench_record_cycles,228
+cdec_slice_938,cell_area_um2,22157
+cdec_slice_938,core_area_um2,54622.1
+cdec_slice_938,die_area_um2,56653.7
+cdec_slice_938,excepted_endpoints,9977
+cdec_slice_938,exceptions,23
+cdec_slice_938,hold_slack_ns,0.010135
+cdec_slice_938,max_delays_ns,1.066
+cdec_slice_938,period_ns,1.066
+cdec_slice_938,power_mw,78.0039
+cdec_slice_938,setup_slack_ns,0.035652
+cdec_slice_938,synth_cells,87025
+cdec_slice_938,timed_endpoints,116255
+cdec_slice_938,wire_length_um,950965
 cdec_slice_eco,bench_record_cycles,228
 cdec_slice_eco,cell_area_um2,22523.5
 cdec_slice_eco,core_area_um2,54622.1
