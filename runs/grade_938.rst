@@ -208,9 +208,11 @@ builds passed in the recipe (floorplan and scan targets, clock
 targets, clock layers, area targets, aging derate, scan shift with 0
 mismatches on all 16 chains, four-state reset at the build's clock).
 
-Used memory, sampled every 15 s, peaked at 37,870 MB while release
-1.0's run and the ECO's ran side by side, and at 37,868 MB while the
-grade's run and the ECO's did, below the 40 GB limit. The recipe took
+Used memory, sampled every 15 s, reached 35,750 MB while release 1.0's
+run and the ECO's ran side by side and peaked at 37,870 MB while the
+grade's run and the ECO's did, below the 40 GB limit. A second sampler
+over the whole session, the grade's release run included, read at most
+37,868 MB. The recipe took
 10,285 s (2 h 51 min) and the grade's release run ended at about
 4 h 30 min from the start.
 
