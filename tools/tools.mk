@@ -94,3 +94,6 @@ TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
 # Settings of the grade's synthesis and layout that name a tool's own
 # options. The Makefile passes them to each of the grade's goals.
 G938_TOOL_VARIABLES =
+
+# Release 2.0 takes the release's tool settings.
+R2_TOOL_VARIABLES =
