@@ -107,9 +107,10 @@ PNR = env $(TIMING_ENV) CDEC_ROOT=$(CURDIR) $(PNR_COMMAND)
 # Scripts and settings of each stage. A stage's stamp holds them, its
 # own sections of config.mk and the DEF of the stage before it. A build
 # with hooks of its own names them in the EXTRA lists.
-CTS_EXTRA_FILES =
+CTS_EXTRA_FILES   =
+PLACE_EXTRA_FILES =
 FLOORPLAN_FILES = flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/write_def.tcl $(LAYOUT_SDC)
-PLACE_FILES     = flow/pins.tcl flow/scan_stitch.tcl
+PLACE_FILES     = flow/pins.tcl flow/scan_stitch.tcl $(PLACE_EXTRA_FILES)
 CTS_FILES       = flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/report_stage.tcl flow/clock_report.tcl $(SHIFT_SDC) \
                   $(CTS_EXTRA_FILES)
 GRT_FILES       = flow/grt_post.tcl flow/report_stage.tcl flow/clock_report.tcl
@@ -124,10 +125,12 @@ define clock_report
 	sed -n '/^Clock figures/,/^End of clock figures/p' $(4).log > $(4)
 endef
 
-# Lines of the titled sections of config.mk whose titles match $(1).
+# Lines of the titled sections of the flow settings whose titles match
+# $(1). A build whose settings include the release's names both files.
+FLOW_CONFIG_FILES = $(FLOW_CONFIG)
 config_sections = $(shell awk -v pattern='^($(1))$$' \
-  'previous ~ /^\# -+$$/ && /^\# / { current = substr($$0, 3) } current ~ pattern { print } { previous = $$0 }' \
-  $(FLOW_CONFIG))
+  'FNR == 1 { current = "" } previous ~ /^\# -+$$/ && /^\# / { current = substr($$0, 3) } current ~ pattern { print } { previous = $$0 }' \
+  $(FLOW_CONFIG_FILES))
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -680,6 +683,66 @@ g938-record-pictures: g938-gds g938-place
 	cp $(G938_DIR)/pictures/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_938_routed.png
 
 # ----------------------------------------------------------------------
+# Release 2.0: the release 1.1 function afresh, with spare cells
+# ----------------------------------------------------------------------
+
+# Release 2.0 builds release 1.1's patched sources with a patch of its
+# own on top, in a folder of its own, with the release's constraints and
+# with flow settings that include the release's. No other build reads a
+# file of it.
+R2_DIR         = build/r2
+R2_SRC         = $(R2_DIR)/src
+R2_PATCHES     = r2/rtl.patch
+R2_SIGNOFF_DIR = build/signoff_r2
+R2_RELEASE_DIR = build/signoff_r2_release
+
+R2_VARIABLES = \
+  FLOW_CONFIG=flow/config_r2.mk FLOW_CONFIG_FILES="flow/config.mk flow/config_r2.mk" \
+  SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_r2.toml RTL_DIR=$(R2_SRC)/rtl \
+  SYNTH_DIR=$(R2_DIR)/synth FLOW_DIR=$(R2_DIR)/flow PLACE_DIR=$(R2_DIR)/place \
+  STAMP_DIR=$(R2_DIR)/stamps CI_DIR=$(R2_DIR)/ci LAYOUT_DIR=$(R2_DIR)/layout \
+  HANDOFF_DIR=$(R2_DIR)/handoff PICTURE_DIR=$(R2_DIR)/pictures CHECKS_DIR=$(R2_DIR)/checks \
+  LAYOUT_CHECK_DIR=$(R2_DIR)/checks/layout OWN_CHECKS_LOG=$(R2_DIR)/own_checks.log \
+  PLACE_EXTRA_FILES="flow/place_post_r2.tcl flow/spares.tcl" OWN_CHECKS_EXTRA=spare-check \
+  $(R2_TOOL_VARIABLES)
+
+.PHONY: r2 r2-sources r2-signoff-run r2-release-run r2-record-pictures $(addprefix r2-,$(G938_GOALS) spare-check)
+
+ifeq ($(CHECK_ONLY),)
+
+r2-sources: $(R2_SRC)/sources.done
+
+$(R2_DIR)/stamps/sources.hash: $(ECO_SRC)/sources.done FORCE
+	$(call write_stamp,$(ECO_SRC)/sources.done $(R2_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(R2_PATCHES))
+
+$(R2_SRC)/sources.done: $(R2_DIR)/stamps/sources.hash
+	rm -rf $(R2_SRC)
+	mkdir -p $(R2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(R2_SRC)/
+	for patch in $(R2_PATCHES); do patch -d $(R2_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+endif
+
+r2: r2-gds
+
+# Each goal of the release, on release 2.0: r2-place, r2-gds and so on.
+$(addprefix r2-,$(G938_GOALS) spare-check): r2-%: r2-sources
+	$(MAKE) --no-print-directory $* $(R2_VARIABLES)
+
+r2-signoff-run: r2-gds
+	signoff run signoff/$(DESIGN_NAME)_r2.toml -j $(SIGNOFF_JOBS) --record --out $(R2_SIGNOFF_DIR) 2>&1 \
+	  | tee $(R2_SIGNOFF_DIR).log
+
+r2-release-run: r2-gds
+	signoff run signoff/$(DESIGN_NAME)_r2.toml -j $(SIGNOFF_JOBS) --release --out $(R2_RELEASE_DIR) 2>&1 \
+	  | tee $(R2_RELEASE_DIR).log
+
+r2-record-pictures: r2-gds r2-place
+	cp $(R2_DIR)/pictures/$(DESIGN_NAME)_placed.png runs/$(DESIGN_NAME)_r2_placed.png
+	cp $(R2_DIR)/pictures/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_r2_routed.png
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -743,10 +806,11 @@ signoff-run:
 # target fails if any of them fails.
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 OWN_CHECKS_LOG = build/own_checks.log
+OWN_CHECKS_EXTRA =
 
 own-checks:
 	mkdir -p $(dir $(OWN_CHECKS_LOG))
-	for check in check-floorplan layout-targets "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" reset-x; do \
+	for check in check-floorplan layout-targets "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" reset-x $(OWN_CHECKS_EXTRA); do \
 	  echo "own check: $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo "own check failed: $$check"; \
 	done 2>&1 | tee $(OWN_CHECKS_LOG); \
@@ -754,7 +818,7 @@ own-checks:
 
 clean-flow:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) \
-	  $(PICTURE_DIR) $(ECO_DIR) $(G938_DIR)
+	  $(PICTURE_DIR) $(ECO_DIR) $(G938_DIR) $(R2_DIR)
 include ci.mk
 include tools/checks.mk
 include scripts/checks.mk
