@@ -157,7 +157,7 @@ FORCE:
 # ----------------------------------------------------------------------
 
 .PHONY: all grade synth floorplan global_place place cts grt route gds handoff \
-        signoff signoff-run own-checks ci-flow check-floorplan clean-flow clean-layout versions \
+        signoff signoff-run release-run eco-release-run own-checks ci-flow check-floorplan clean-flow clean-layout versions \
         record-pictures
 
 all: gds
@@ -746,60 +746,50 @@ r2-record-pictures: r2-gds r2-place
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every stage of both releases and of the 938 grade again from the
-# committed files, then the whole sign-off run and the own checks of
-# each, and the grade's release run on the same build. Each sign-off
-# run writes its figures to runs/signoff.csv, which is committed with
-# its record. At most two runs go side by side, on four jobs each:
-# release 1.0 and then the grade in one slot, the ECO and then the
-# grade's release run in the other. A run in the second slot starts at
-# least SIGNOFF_STAGGER_S after the run beside it, once that one is past
-# its timing, routing and RTL checks, which take most of the memory; two
-# runs whose starts lay 20 minutes apart reached 44.1 GB used of the
-# machine's 47 (run 21). Used memory (free -m) is sampled every 15 s,
-# and its peak must stay below 40 GB.
+# Every stage of the four configurations again from the committed files
+# and their hand-offs, one after the other, then one release run of each
+# against its committed record and each build's own checks, in two
+# slots (scripts/signoff_slots.sh): release 1.0 and then the 938 grade
+# in one, the 1.1 ECO and then release 2.0 in the other. At most two
+# runs go side by side, on four jobs each, and a run starts at least
+# SIGNOFF_STAGGER_S after the run beside it; two runs whose starts lay
+# 20 minutes apart reached 44.1 GB used of the machine's 47 (run 21).
+# Used memory (free -m) is sampled every 15 s, and its peak must stay
+# below 40 GB. A run with --record is a separate step by hand, made
+# only when a configuration's figures move.
 SIGNOFF_JOBS          = 4
 SIGNOFF_STAGGER_S     = 2700
 SIGNOFF_MEMORY        = build/signoff_memory.txt
 SIGNOFF_MEMORY_MAX_MB = 40000
 
 signoff:
+	mkdir -p build
 	date +%s > build/signoff_start.txt
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
 	$(MAKE) eco eco-handoff
 	$(MAKE) g938 g938-handoff
-	rm -f build/signoff_run*.status build/signoff_938_start.txt
-	{ while true; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ { print $$3 }')"; sleep 15; done; } \
-	  > $(SIGNOFF_MEMORY) & \
-	sampler=$$!; \
-	{ $(MAKE) signoff-run > build/signoff_run.log 2>&1 || echo failed > build/signoff_run.status; \
-	  date +%s > build/signoff_938_start.txt; \
-	  $(MAKE) g938-signoff-run > build/signoff_run_938.log 2>&1 || echo failed > build/signoff_run_938.status; } & \
-	first_slot=$$!; \
-	sleep $(SIGNOFF_STAGGER_S); \
-	$(MAKE) eco-signoff-run > build/signoff_run_eco.log 2>&1 || echo failed > build/signoff_run_eco.status; \
-	until [ -e build/signoff_938_start.txt ] && \
-	  [ $$(date +%s) -ge $$(( $$(cat build/signoff_938_start.txt) + $(SIGNOFF_STAGGER_S) )) ]; do sleep 60; done; \
-	$(MAKE) g938-release-run > build/signoff_run_938_release.log 2>&1 || echo failed > build/signoff_run_938_release.status; \
-	wait $$first_slot; \
-	kill $$sampler
-	cat build/signoff_run.log build/signoff_run_eco.log build/signoff_run_938.log build/signoff_run_938_release.log
+	$(MAKE) r2 r2-handoff
+	echo "builds: $$(( $$(date +%s) - $$(cat build/signoff_start.txt) )) s"
 	status=0; \
-	for run in signoff_run signoff_run_eco signoff_run_938 signoff_run_938_release; do \
-	  if [ -e build/$$run.status ]; then echo "sign-off failed: $$run"; status=1; fi; \
-	done; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) g938-own-checks || status=1; \
-	peak=$$(sort -n -k2 $(SIGNOFF_MEMORY) | tail -n 1 | cut -d' ' -f2); \
-	echo "sign-off memory: peak $$peak MB used, limit $(SIGNOFF_MEMORY_MAX_MB) MB"; \
-	test -n "$$peak" && test "$$peak" -lt $(SIGNOFF_MEMORY_MAX_MB) || { echo "sign-off memory: over the limit"; status=1; }; \
+	SIGNOFF_MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) STAGGER_S=$(SIGNOFF_STAGGER_S) \
+	  MEMORY_FILE=$(SIGNOFF_MEMORY) MEMORY_MAX_MB=$(SIGNOFF_MEMORY_MAX_MB) \
+	  bash scripts/signoff_slots.sh || status=1; \
 	echo "sign-off total time: $$(( $$(date +%s) - $$(cat build/signoff_start.txt) )) s"; \
 	exit $$status
 
+# Runs that write a configuration's figures to runs/signoff.csv, by hand.
 signoff-run:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+
+# The release run of each configuration, on its build as it stands.
+release-run:
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release 2>&1 \
+	  | tee build/signoff_release.log
+
+eco-release-run:
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_eco_release 2>&1 \
+	  | tee build/signoff_eco_release.log
 
 # The project's own checks of the targets that sign-off does not
 # measure, on the final layout and netlist. Each one runs, and the
