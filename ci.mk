@@ -5,7 +5,7 @@
 CI_FUNCTION_DIR = build/ci_function
 CI_RESULTS      = build/ci_results
 
-.PHONY: ci ci-model ci-function ci-function-eco ci-layout ci-layout-938
+.PHONY: ci ci-model ci-function ci-function-eco ci-function-r2 ci-layout ci-layout-938 ci-layout-r2
 
 # The function checks and the layout steps share no files, so they run
 # side by side; each records its own outcome. The layout steps run
@@ -16,15 +16,21 @@ ci:
 	mkdir -p $(CI_RESULTS)
 	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory r2-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_RESULTS)/function.log 2>&1 & \
 	  function_job=$$!; \
 	  $(MAKE) --no-print-directory ci-layout-938 > $(CI_RESULTS)/layout_938.log 2>&1 & \
 	  grade_job=$$!; \
+	  $(MAKE) --no-print-directory ci-layout-r2 > $(CI_RESULTS)/layout_r2.log 2>&1 & \
+	  r2_job=$$!; \
 	  $(MAKE) --no-print-directory ci-layout; \
 	  $(MAKE) --no-print-directory ci-function-eco > $(CI_RESULTS)/function_eco.log 2>&1; \
+	  $(MAKE) --no-print-directory ci-function-r2 > $(CI_RESULTS)/function_r2.log 2>&1; \
 	  wait $$function_job; \
 	  wait $$grade_job; \
-	  cat $(CI_RESULTS)/function.log $(CI_RESULTS)/function_eco.log $(CI_RESULTS)/layout_938.log
+	  wait $$r2_job; \
+	  cat $(CI_RESULTS)/function.log $(CI_RESULTS)/function_eco.log $(CI_RESULTS)/function_r2.log \
+	    $(CI_RESULTS)/layout_938.log $(CI_RESULTS)/layout_r2.log
 	python3 scripts/ci_summary.py $(CI_RESULTS)
 
 ci-model:
@@ -44,6 +50,15 @@ ci-function-eco:
 	  && signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench -j 6 --out $(CI_FUNCTION_ECO_DIR) \
 	  && touch $(CI_RESULTS)/function_eco.pass || touch $(CI_RESULTS)/function_eco.fail
 
+# The bench of release 2.0 on its patched RTL, which the ci goal makes
+# first.
+CI_FUNCTION_R2_DIR = build/ci_function_r2
+
+ci-function-r2:
+	test -f $(R2_SRC)/sources.done \
+	  && signoff run signoff/$(DESIGN_NAME)_r2.toml --only lock,design,bench -j 6 --out $(CI_FUNCTION_R2_DIR) \
+	  && touch $(CI_RESULTS)/function_r2.pass || touch $(CI_RESULTS)/function_r2.fail
+
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow && touch $(CI_RESULTS)/layout.pass || touch $(CI_RESULTS)/layout.fail
 	$(MAKE) --no-print-directory equiv && touch $(CI_RESULTS)/equiv.pass || touch $(CI_RESULTS)/equiv.fail
@@ -54,3 +69,10 @@ ci-layout:
 ci-layout-938:
 	$(MAKE) --no-print-directory g938-ci-flow && touch $(CI_RESULTS)/layout_938.pass || touch $(CI_RESULTS)/layout_938.fail
 	$(MAKE) --no-print-directory g938-equiv && touch $(CI_RESULTS)/equiv_938.pass || touch $(CI_RESULTS)/equiv_938.fail
+
+# Release 2.0's flow through placement with its spare cells, its early
+# sign-off run and the equivalence of its placed netlist, with the same
+# checks as release 1.0's.
+ci-layout-r2:
+	$(MAKE) --no-print-directory r2-ci-flow && touch $(CI_RESULTS)/layout_r2.pass || touch $(CI_RESULTS)/layout_r2.fail
+	$(MAKE) --no-print-directory r2-equiv && touch $(CI_RESULTS)/equiv_r2.pass || touch $(CI_RESULTS)/equiv_r2.fail
