@@ -243,6 +243,10 @@ $(PLACE_DIR)/$(DESIGN_NAME)_global.def: $(STAMP_DIR)/global_place.hash
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	sed -n '/^Scan chains (/,/^Scan chains:/p' $(ORFS_LOGS)/3_3_place_gp.log > $(PLACE_DIR)/scan_chains.txt
+	if [ -f $(ORFS_RESULTS)/spare_map.csv ]; then \
+	  cp $(ORFS_RESULTS)/spare_map.csv $(PLACE_DIR)/spare_map.csv; \
+	  sed -n '/^Spare cells (/,/^Spare cells:/p' $(ORFS_LOGS)/3_3_place_gp.log > $(PLACE_DIR)/spare_cells.txt; \
+	fi
 	DB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ $(PNR) flow/write_def.tcl 2>&1 | tee $(PLACE_DIR)/write_def_global.log
 
 $(STAMP_DIR)/place.hash: $(PLACE_DIR)/$(DESIGN_NAME)_global.def FORCE

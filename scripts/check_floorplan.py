@@ -261,8 +261,10 @@ def main():
         check(settings.get(key) in SIGNAL_LAYERS, f"{key} {settings.get(key)}")
 
     # Scan flops: every flop but the asynchronous ones of the reset
-    # synchronizers is a scan flop.
-    masters = Counter(c[1] for c in cells)
+    # synchronizers is a scan flop. Spare flops (spare_ prefix) are left
+    # out, since they are scan flops kept out of every chain until a
+    # metal fix stitches them in.
+    masters = Counter(c[1] for c in cells if not c[0].startswith("spare_"))
     scan = sum(count for master, count in masters.items() if master.startswith("SDF"))
     plain = sum(count for master, count in masters.items() if re.match(r"DFF[HL]Q", master))
     asynchronous = sum(count for master, count in masters.items() if master.startswith("DFFASR"))
