@@ -49,6 +49,11 @@ PORT_RULES = [
 def read_make_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        # A build's settings may include the release's, from the same folder
+        included = re.match(r"\s*include\s+\$\(CDEC_ROOT\)/(\S+)\s*$", line)
+        if included:
+            settings.update(read_make_settings(Path(path).resolve().parents[1] / included.group(1)))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
