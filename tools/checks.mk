@@ -157,7 +157,9 @@ SCAN_CHAINS = $(PLACE_DIR)/scan_chains.txt
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 
 # Chain lengths come from the stitching report, and together they must
-# hold every scan flop of the netlist.
+# hold every scan flop of the netlist. Spare flops (spare_ prefix) stand
+# outside the chains on purpose until a metal fix stitches one in, so
+# they are counted apart.
 scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
@@ -165,8 +167,11 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	  END { print total > "$(SCAN_DIR)/chained.txt" }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.hex
 	test "$$(wc -l < $(SCAN_DIR)/lengths.hex)" -eq 16
 	sed -e '' $(addprefix -f ,$(SCAN_NETLIST_EDIT)) $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
-	grep -cE '^ *SDF[A-Za-z0-9_]+ ' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/scan_flops.txt
-	echo "scan_shift: $$(cat $(SCAN_DIR)/scan_flops.txt) scan flops, $$(cat $(SCAN_DIR)/chained.txt) in chains"
+	grep -E '^ *SDF[A-Za-z0-9_]+ ' $(SCAN_DIR)/netlist.v | grep -cvE '^ *SDF[A-Za-z0-9_]+ +spare_' \
+	  > $(SCAN_DIR)/scan_flops.txt
+	grep -cE '^ *SDF[A-Za-z0-9_]+ +spare_' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/spare_flops.txt || true
+	echo "scan_shift: $$(cat $(SCAN_DIR)/scan_flops.txt) scan flops, $$(cat $(SCAN_DIR)/chained.txt) in chains," \
+	  "$$(cat $(SCAN_DIR)/spare_flops.txt) spare flops apart"
 	cmp -s $(SCAN_DIR)/scan_flops.txt $(SCAN_DIR)/chained.txt
 	{ cat $(CELL_MODEL_STAMP); printf '%s\n' $(MACRO_MODELS) $(SCAN_DIR)/netlist.v $(SCAN_BENCH); } \
 	  > $(SCAN_DIR)/files.f
