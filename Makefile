@@ -707,7 +707,8 @@ R2_VARIABLES = \
   STAMP_DIR=$(R2_DIR)/stamps CI_DIR=$(R2_DIR)/ci LAYOUT_DIR=$(R2_DIR)/layout \
   HANDOFF_DIR=$(R2_DIR)/handoff PICTURE_DIR=$(R2_DIR)/pictures CHECKS_DIR=$(R2_DIR)/checks \
   LAYOUT_CHECK_DIR=$(R2_DIR)/checks/layout OWN_CHECKS_LOG=$(R2_DIR)/own_checks.log \
-  PLACE_EXTRA_FILES="flow/place_post_r2.tcl flow/spares.tcl" OWN_CHECKS_EXTRA=spare-check \
+  PLACE_EXTRA_FILES="flow/place_post_r2.tcl flow/spares.tcl" CTS_EXTRA_FILES=flow/cts_post_938.tcl \
+  OWN_CHECKS_EXTRA=spare-check \
   $(R2_TOOL_VARIABLES)
 
 .PHONY: r2 r2-sources r2-signoff-run r2-release-run r2-record-pictures $(addprefix r2-,$(G938_GOALS) spare-check)
@@ -742,9 +743,18 @@ r2-release-run: r2-gds
 	signoff run signoff/$(DESIGN_NAME)_r2.toml -j $(SIGNOFF_JOBS) --release --out $(R2_RELEASE_DIR) 2>&1 \
 	  | tee $(R2_RELEASE_DIR).log
 
+R2_SPARES_PICTURE = $(R2_DIR)/pictures/$(DESIGN_NAME)_spares.png
+
+$(R2_SPARES_PICTURE): $(R2_DIR)/layout/final.def flow/picture_spares.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) MACRO_NAMES="$(MACROS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -gui -no_splash flow/picture_spares.tcl 2>&1 | tee $(R2_DIR)/layout/picture_spares.log
+
 r2-record-pictures: r2-gds r2-place
+	$(MAKE) --no-print-directory $(R2_SPARES_PICTURE)
 	cp $(R2_DIR)/pictures/$(DESIGN_NAME)_placed.png runs/$(DESIGN_NAME)_r2_placed.png
 	cp $(R2_DIR)/pictures/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_r2_routed.png
+	cp $(R2_SPARES_PICTURE) runs/$(DESIGN_NAME)_r2_spares.png
 
 # ----------------------------------------------------------------------
 # Sign-off
