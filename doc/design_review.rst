@@ -219,7 +219,7 @@ ECO configuration (bench 16 of 16, equiv, frozen 7 of 7, goals and
 clocks passed), and run 22, its release run with the bench of commit
 77d7906 (``runs/eco_1_1.rst``, section 7).
 
-4 Review of the 938 grade
+5 Review of the 938 grade
 =========================
 
 The plan of the 938 grade, the release 1.1 function closed at 1.066 ns
@@ -257,4 +257,36 @@ S4    30 clk_core cycles at 1.066 ns are   medium  The specification states 31  
       description would run every                  +core_period_ns with the released    grade's own checks
       simulation at 850 MHz and pass               period as default.
       with power about 10% low.
+====  ===================================  ======  ===================================  ========================
+
+6 Review of release 2.0
+=======================
+
+The plan of release 2.0, the release 1.1 function implemented afresh at
+850 MHz with spare cells (specification, section 14), had a review of
+the same kind. The following table lists its findings.
+
+====  ===================================  ======  ===================================  ========================
+ID    Failing case                         Sev.    Fix                                  Covered by
+====  ===================================  ======  ===================================  ========================
+N1    The 1.1 patch loads its 200 new      high    Release 2.0 has a patch of its own,  run 28, the sign-off run
+      registers on the free-running                applied after the 1.1 patch, that    of release 2.0 (bench,
+      clock, and synthesis infers no               puts each new bank behind a          equivalence, rtl, slack,
+      clock gates, so a fresh synthesis            cdec_clock_gate (one new gate,       electrical, clocks); the
+      leaves them free-running again (the          three shared). The locked bench      own clock check of its
+      938 grade has them so), and the              passes on it unchanged, and          build; the power against
+      promised gain would not happen.              equivalence, coverage and mutants    release 1.1
+                                                   take it as reference.
+N2    The listed group mix sums to about   medium  The specification derives the group  the spare check in the
+      1.9 to 2.4 um2 by the kit's LEF,             area (2.172 um2), the count from     own checks of run 28's
+      not 6, so 55 groups would be 0.5%            the fix that the spares serve, the   build (106 groups, 230.3
+      of the cell area, and the count,             pitch (17.28 um) and the share       um2, 1.03%), seen to
+      pitch, map and check disagreed.              once, and the map and the spare      fail on a moved group
+                                                   check follow from it.                and a connected output
+N3    ``make signoff`` of four builds      medium  Each configuration has one release   the whole run of ``make
+      with a record run and a release run          run against its committed record,    signoff`` with all four
+      for each new configuration,                  and a record run is a separate step  configurations, which
+      staggered slots and own checks               by hand. Each build's own checks     has not been made yet
+      after all runs came to 347 to 356            run when its run ends, in the slot
+      minutes against 360.                         that it frees.
 ====  ===================================  ======  ===================================  ========================

@@ -668,3 +668,69 @@ scan                    16 chains of 1,705 to 1,706 flops; the test patterns
                         and chain lists are generated from the grade's netlist
                         and ``build/g938/place/scan_chains.txt``
 ======================  =========================================================
+
+12 Release 2.0
+==============
+
+Release 2.0 implements the release 1.1 function afresh at 850 MHz on
+the same outline, macro places, pin plan and power grid, with the 200
+registers of release 1.1 behind clock gates and with spare cells for a
+later metal-only fix (cdec_slice specification, section 14). Ports,
+pins and their order, supplies, the grade set-up, beat order and
+handshakes stay as in release 1.1. The layout is a new implementation,
+so its cells, chains and tree differ from release 1.1's.
+
+The chip team updates what the following table lists for release 2.0.
+
+======================  =========================================================
+Item                    Change for release 2.0
+======================  =========================================================
+function                as release 1.1 at the ports; the release 1.1 bench
+                        passes on it unchanged
+views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner,
+                        the SDC of each mode and the aged timing reports come
+                        from ``build/r2/handoff/`` (``make r2-handoff``), with a
+                        manifest that names the commit
+constraints             the release 1.1 constraints; the hand-off SDC of each
+                        mode names as -reference_pin the register at the mean
+                        clock arrival of the release 2.0 tree
+scan                    16 chains of 1,705 to 1,706 flops of the design; the 212
+                        spare flops are in no chain. The test patterns and chain
+                        lists are generated from the release 2.0 netlist and
+                        ``build/r2/place/scan_chains.txt``
+spare cells             106 groups of 17 cells (1,802 cells, 230.3 um2) at the
+                        places of section 12.1, fixed, don't-touch, inputs tied
+                        low and outputs open
+======================  =========================================================
+
+12.1 Spare map
+--------------
+
+Each group holds the mix of the specification's section 14.3, abutted in
+one row from the lower-left corner given here in the listed order:
+spare_gG_inv1_1 and _2, inv2_1 and _2, nand2_1 and _2, nor2_1 and _2,
+aoi22_1, oai22_1, xor2_1, buf_1, sdff_1 and _2, icg_1, tielo_1 and
+tiehi_1. Its input net is spare_gG_tie_low. Groups 1 to 86 stand on the
+17.28 um grid, and groups 87 to 106 at the centres of the grid squares
+over the assembler, the input parser and the configuration unit. The
+following table is the spare map of the release 2.0 build, and
+``doc/spare_map.csv`` holds the same map with every cell's name, which
+the spare check of ``make r2-own-checks`` compares with the final DEF.
+
+.. include:: spare_map_table.rst
+
+12.2 Metal-only fixes
+---------------------
+
+A later fix on release 2.0 may change only the routing layers and vias
+from V1 to M7 (specification, section 14.6). Every base layer up to M1
+and the power layers M8 and M9 stay as they are, so the GDS layers of
+the base and the power grid must be equal by a layer XOR to release
+2.0's. A fix picks its cells from the nearest groups of the map. A new
+gate cuts a spare's inputs from its tie net and wires them to the
+logic. A new register takes a spare scan flip-flop with its clock from a
+nearby leaf net of its domain, its reset folded into its D logic and its
+place in the nearest chain, and a new clock gate takes the group's ICG
+with its test enable from scan_en or test_mode. The fixed layout is then
+timed, checked and signed off as a new release, with new chain lists and
+views.

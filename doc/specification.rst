@@ -1129,3 +1129,174 @@ The grade has its own constraints (the cdec_slice_938 mode files), flow
 settings, design description and build folder, and takes nothing from
 the files of releases 1.0 and 1.1 that would change them. Its closure is
 recorded in the grade's run records.
+
+The grade builds the release 1.1 patch as it stands, so the 200
+registers that the patch adds (the open-slice entries' base counts, the
+bases sent, the RL of each record end and of the record in progress in
+the assembler and the output stage) load on the free-running clk_core,
+against the requirement of clock gating throughout. Release 2.0 puts
+them behind clock gates (section 14.2), and the grade does not take
+that patch. Section 14.7 gives the power that the free-running
+registers cost.
+
+14 Release 2.0
+==============
+
+Release 2.0 is the next mask set. It implements the release 1.1
+function afresh at 850 MHz, with the release 1.1 constraints on the
+released outline, macro places, pin plan and power grid, and it carries
+spare cells, so that a later fix can be made by metal masks alone.
+Releases 1.0 and 1.1 and the 938 grade are unchanged and are built from
+the same checkout.
+
+14.1 Sources and targets
+------------------------
+
+Release 2.0 builds the RTL with the release 1.1 patch applied and then
+a patch of its own (section 14.2), synthesized afresh. The bench is the
+release 1.1 bench, unchanged. Every target of the requirements holds at
+850 MHz, as for release 1.0, and the same locked limits judge it. The
+design, equivalence, coverage and mutant checks take the RTL with both
+patches as their reference.
+
+14.2 Clock gates of the release 1.1 registers
+---------------------------------------------
+
+The release 1.1 patch loads its 200 new registers on the free-running
+clock, because the ECO could add no clock gate to the frozen tree, and
+synthesis infers no clock gates. A fresh synthesis of those sources
+would leave them free-running again. The release 2.0 patch moves every
+one of them behind a cdec_clock_gate. It is a change of the RTL after
+freeze, and its reason is the weakness listed in the release 1.1
+record. The following table lists the banks and their gates.
+
+==========================  ====  ================================  ====================================
+Bank                        Bits  Gate                              Gate enable
+==========================  ====  ================================  ====================================
+assembler, beat_rl          64    new, u_sent_gate                  record end pushed, record end walked
+                                                                    off, slice taken, or reset
+assembler, bases_sent       12    new, u_sent_gate                  as above
+assembler, entry bases_q    96    each entry's own gate             as for the entry's record count
+assembler, record_rl        8     output register's gate            every header load opens it
+output stage, record_rl     8     output register's gate            every FIFO load opens it
+output stage, slice_bases   12    output register's gate            every FIFO load opens it
+==========================  ====  ================================  ====================================
+
+One gate serves the RL of each record end and the bases sent, because
+both change at most once a record, and a gate for each RL entry would
+add more clock pin load than it saves. Each enable includes the
+domain's synchronized reset, as elsewhere in the design (section 10).
+Every gated sink must see a clock transition within 60 ps, which the
+ECO's tree had missed with 82 ps on leaves behind the entries' gates.
+
+14.3 Spare cell groups
+----------------------
+
+A metal-only fix can use only cells that are already on the die, so the
+base carries them in groups of a fixed mix. A group holds the cells of
+the following table, abutted in one row in this order. All are LVT,
+apart from the clock gate, which is the design's own ICG (RVT). The
+areas are the kit's LEF sizes at a row height of 0.27 um.
+
+=====  ===================  =====  =========  ===========
+Kind   Cell                 Count  Width, um  Area, um2
+=====  ===================  =====  =========  ===========
+inv1   INVx1_ASAP7_75t_L    2      0.162      0.0875
+inv2   INVx2_ASAP7_75t_L    2      0.216      0.1166
+nand2  NAND2x1_ASAP7_75t_L  2      0.324      0.1750
+nor2   NOR2x1_ASAP7_75t_L   2      0.324      0.1750
+aoi22  AOI22x1_ASAP7_75t_L  1      0.540      0.1458
+oai22  OAI22x1_ASAP7_75t_L  1      0.540      0.1458
+xor2   XOR2x1_ASAP7_75t_L   1      0.648      0.1750
+buf    BUFx2_ASAP7_75t_L    1      0.270      0.0729
+sdff   SDFHx1_ASAP7_75t_L   2      1.350      0.7290
+icg    ICGx1_ASAP7_75t_R    1      0.972      0.2624
+tielo  TIELOx1_ASAP7_75t_L  1      0.162      0.0437
+tiehi  TIEHIx1_ASAP7_75t_L  1      0.162      0.0437
+group                       17     8.046 um   2.172 um2
+=====  ===================  =====  =========  ===========
+
+A group thus offers 12 logic gates, two scan flip-flops and a clock
+gate. The x1 sizes are used because the flow keeps the kit's xp sizes
+out of every repair, so a fix would not find them in its library.
+
+14.4 Count, pitch and share
+---------------------------
+
+A fix of up to 40 gates and 4 flip-flops needs four groups (48 gates
+and 8 flip-flops). It must find them within two grid pitches of the
+logic that it changes, where on a square grid of pitch p a circle of
+radius 2p holds about 4 pi = 12.6 grid points. The rows cover 30,073 um2
+of the 54,622 um2 core (55%), so about 7 of those points fall on rows,
+and four groups are in reach even beside a macro or after an earlier
+fix. Two pitches are then kept to about the span of a control cluster
+of the assembler, 35 um, so that the wire that a fix adds to a path
+stays short. The pitch is 64 rows, 17.28 um, which is also 320 sites, so every
+grid column starts on the site grid.
+
+A regular grid at that pitch over the rows gives 30,073 / 17.28^2 =
+about 100 groups. The grid starts half a pitch inside the core's
+lower-left corner and has 16 columns and 11 rows (176 points). Of
+these, 82 points fall under a macro or its halo, where there is no row,
+and 8 more find no free place in the row within one row and 2 um of the
+point (a tap cell, a row end or a halo edge). That leaves 86 groups on
+the grid.
+
+Control fixes are most likely in the assembler, the input parser and
+the configuration unit, so the grid is doubled over them. Every grid
+square in which these three units hold more than half of the placed
+standard-cell area after global placement gets one more group at its
+centre. The following table gives the count and the share of the
+release 2.0 build (run 27).
+
+=============================================  ======================
+Figure                                         Value
+=============================================  ======================
+groups on the grid                             86
+groups over the three control units            20
+groups, cells                                  106, 1,802
+spare area                                     106 x 2.172 = 230.3 um2
+share of the placed cell area                  about 1.0%
+=============================================  ======================
+
+The spare cells are kept out of the synthesized netlist and its cell
+count, and are counted apart in every table of this specification.
+
+14.5 Placement and connections
+------------------------------
+
+The groups are inserted after global placement and the scan stitch and
+before the clock tree. Each stands in one row on the site grid, with the
+row's orientation, placed FIXED and don't-touch, and never under a
+macro or its halo. Every input of a group's cells, the flip-flops'
+clock, data, scan data and scan enable and the clock gate's clock,
+enable and test enable included, is tied to the group's tie-low cell
+(net spare_gG_tie_low), and every output, the tie-high's included, is
+left open. A spare flip-flop is therefore outside the clock tree and the
+scan chains, and repair, the tree builder, the scan stitch and filler
+insertion leave every spare alone. The cells are named by group, kind
+and number (spare_g12_nand2_1). The integration notes give the spare
+map.
+
+14.6 Metal-only fixes
+---------------------
+
+A metal-only fix on release 2.0 may change the signal routing layers
+and their vias from V1 to M7. Every base layer up to M1 stays as it is,
+and so do the power layers M8 and M9 and the vias between them. A fix
+uses the spares as follows:
+
+- A new gate takes a spare of the nearest group: its inputs are cut
+  from the tie net at V1 and wired to the logic, and its output drives
+  the changed net.
+- A new register takes a spare scan flip-flop. Its clock comes from a
+  nearby leaf net of its domain's clock tree, its reset is folded into
+  the D logic (no scan flip-flop of the kit has an asynchronous reset),
+  and it is stitched into the nearest chain between two flip-flops of
+  that chain. SDFHx1 has only QN, so the chain's inversion count changes
+  and the scan patterns must follow.
+- A new clock gate takes the spare ICG. Its clock comes from a leaf net
+  of the domain, its test enable from scan_en or test_mode as for the
+  other gates, and its output clocks the new or moved registers.
+
+A fix is then timed, checked and signed off as a new release.
