@@ -835,10 +835,15 @@ of a synchronizer. The reset synchronizers keep their asynchronous clear
 and stay out of the chains.
 
 Clock gates are ICG cells behind cdec_clock_gate. Their test enable is
-scan_en or test_mode, which opens each gate in shift mode. Every
-register bank with an enable is gated, and the gate's enable includes
-the domain's synchronized reset, so that a synchronous reset reaches the
-banks behind it.
+scan_en or test_mode, which opens each gate in shift mode. The register
+banks that the RTL places behind a cdec_clock_gate hold 23,686 of the
+27,297 flops of release 2.0's synthesized netlist, and each gate's
+enable includes the domain's synchronized reset, so that a synchronous
+reset reaches the banks behind it. The other 3,611 flops load on the
+free-running clock: the reset synchronizers and the units' reset
+registers, and state registers, counters and control registers
+(records_sent, beat_kind and push_count among them) with their enable
+in the D logic.
 
 11 Constraints
 ==============
