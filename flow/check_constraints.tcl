@@ -37,10 +37,29 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -no_clock -loops -generated_clocks -multiple_clock
 set setup_log [utl::teeStringEnd]
+
+# Spare flops (spare_ prefix) have their clock pins tied low until a
+# metal fix connects them, so they are the one kind of unclocked
+# register that may stand. The count line goes only if they are all.
+set setup_lines {}
+set spare_clock_pins 0
 foreach line [split $setup_log \n] {
-  if {[string trim $line] ne ""} {
-    lappend failures "$mode setup: [string trim $line]"
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[string match spare_*/CLK $line]} {
+    incr spare_clock_pins
+    continue
   }
+  lappend setup_lines $line
+}
+foreach line $setup_lines {
+  if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_clock_pins} {
+    continue
+  }
+  lappend failures "$mode setup: $line"
+}
+if {$spare_clock_pins > 0} {
+  puts "$mode setup: $spare_clock_pins clock pins of spare flops left unclocked"
 }
 
 # ----------------------------------------------------------------------
