@@ -141,12 +141,19 @@ config_sections = $(shell awk -v pattern='^($(1))$$' \
 # input's content changes, never for its date alone. A stage whose
 # database has gone loses its stamp, so that it is redone as well. Two
 # make calls on one build folder race on its stamps, so run one at a
-# time there.
+# time there. The grade set-up's stamp is weighed by every make call,
+# so a stamp is written through files of the calling shell's own and
+# moved into place, which lets side-by-side calls in different build
+# folders share it; the hash is that of the settings file under its
+# final name.
 define write_stamp
 	@mkdir -p $(@D)
-	@printf '%s\n' '$(subst ','\'',$(2))' > $@.settings
-	@sha256sum $(1) $@.settings | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp $(notdir $@) changed"; fi
+	@printf '%s\n' '$(subst ','\'',$(2))' > $@.settings.$$$$; \
+	  { $(if $(strip $(1)),sha256sum $(1);) sha256sum < $@.settings.$$$$ | sed 's|-$$|$@.settings|'; } \
+	    | sha256sum > $@.new.$$$$; \
+	  mv -f $@.settings.$$$$ $@.settings; \
+	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; \
+	  else mv -f $@.new.$$$$ $@; echo "stamp $(notdir $@) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -667,8 +674,10 @@ G938_GOALS = synth floorplan global_place place cts grt route gds handoff ci-flo
 
 g938: g938-gds
 
+# The grade set-up is made by the calling make, so that builds side by
+# side never write it at once.
 $(addprefix g938-,$(G938_GOALS)): g938-%: eco-sources
-	$(MAKE) --no-print-directory $* $(G938_VARIABLES)
+	$(MAKE) --no-print-directory $* $(G938_VARIABLES) -o $(GRADE_TCL) -o $(GRADE_MK)
 
 g938-signoff-run: g938-gds
 	signoff run signoff/$(DESIGN_NAME)_938.toml -j $(SIGNOFF_JOBS) --record --out $(G938_SIGNOFF_DIR) 2>&1 \
@@ -733,7 +742,7 @@ r2: r2-gds
 
 # Each goal of the release, on release 2.0: r2-place, r2-gds and so on.
 $(addprefix r2-,$(G938_GOALS) spare-check): r2-%: r2-sources
-	$(MAKE) --no-print-directory $* $(R2_VARIABLES)
+	$(MAKE) --no-print-directory $* $(R2_VARIABLES) -o $(GRADE_TCL) -o $(GRADE_MK)
 
 r2-signoff-run: r2-gds
 	signoff run signoff/$(DESIGN_NAME)_r2.toml -j $(SIGNOFF_JOBS) --record --out $(R2_SIGNOFF_DIR) 2>&1 \
