@@ -41,3 +41,17 @@ cdec_slice_eco,setup_slack_ns,0.037673
 cdec_slice_eco,synth_cells,86707
 cdec_slice_eco,timed_endpoints,117312
 cdec_slice_eco,wire_length_um,953320
+cdec_slice_r2,bench_record_cycles,228
+cdec_slice_r2,cell_area_um2,22301.7
+cdec_slice_r2,core_area_um2,54622.1
+cdec_slice_r2,die_area_um2,56653.7
+cdec_slice_r2,excepted_endpoints,10013
+cdec_slice_r2,exceptions,23
+cdec_slice_r2,hold_slack_ns,0.010334
+cdec_slice_r2,max_delays_ns,1.176
+cdec_slice_r2,period_ns,1.176
+cdec_slice_r2,power_mw,73.189
+cdec_slice_r2,setup_slack_ns,0.034941
+cdec_slice_r2,synth_cells,86901
+cdec_slice_r2,timed_endpoints,116953
+cdec_slice_r2,wire_length_um,905393
