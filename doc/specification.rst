@@ -1252,7 +1252,7 @@ the configuration unit, so the grid is doubled over them. Every grid
 square in which these three units hold more than half of the placed
 standard-cell area after global placement gets one more group at its
 centre. The following table gives the count and the share of the
-release 2.0 build (run 27).
+release 2.0 build (runs 27 and 28).
 
 =============================================  ======================
 Figure                                         Value
@@ -1305,3 +1305,41 @@ uses the spares as follows:
   other gates, and its output clocks the new or moved registers.
 
 A fix is then timed, checked and signed off as a new release.
+
+14.7 Power
+----------
+
+The 200 registers of release 1.1 change at most once a record, so
+behind their gates they draw clock power only in the cycles that load
+them. The sign-off workload measured 73.19 mW for release 2.0 against
+73.48 mW for release 1.1, and 6.96 against 7.36 mW of clock power (run
+28). The spare cells switch nothing, because every input is tied. The
+938 grade keeps the registers free-running (section 13.6), which costs
+it about 0.3 to 0.45 mW at its clock, an estimate scaled from the 850
+MHz figures by 1,176 / 1,066. The macro figures rest on the
+typical-only SRAM models.
+
+14.8 Implementation
+-------------------
+
+Release 2.0 has its own design description at 1.176 ns, sign-off
+configuration on the locked limits, flow settings that include the
+release's, and build folder. Its flow differs from the release's in
+two hooks only: the spare insertion after the scan stitch, and the
+grade's hook that keeps the input port buffers through the repair after
+the tree. The following table gives the figures of its build beside
+release 1.1's, and the run records give the rest.
+
+===============================  ===================  ===================
+Figure                           Release 1.1          Release 2.0
+===============================  ===================  ===================
+setup, func SS (aged)            +37.7 ps             +34.9 ps
+hold, FF                         +6.2 ps              +10.3 ps
+clk_core insertion / skew, SS    321.5 / 35.3 ps      340.0 / 34.8 ps
+clk_host insertion / skew, SS    225.4 / 19.9 ps      224.7 / 19.6 ps
+SLVT share                       5.6%                 3.0%
+power, workload                  73.48 mW             73.19 mW
+IR drop                          0.74%                0.85%
+synthesized cells                86,707               86,901
+spare cells                      none                 1,802 (230.3 um2)
+===============================  ===================  ===================

@@ -227,11 +227,28 @@ extraction) gives::
 and ``func_FF.rpt`` gives hold +10.3 ps on clk_core at
 g_lane[0].u_rans_lane.e1_carry[4].
 
-6 Not done
+6 Free-running registers of release 1.1
+========================================
+
+The grade builds ``eco/rtl.patch`` as it stands, and synthesis infers
+no clock gates, so the 200 registers that release 1.1 added (the
+open-slice entries' base counts, the bases sent, and the RL registers
+of the assembler and the output stage) load on the free-running
+clk_core in the grade too, against the requirement of clock gating
+throughout (review finding N1). Release 2.0 puts them behind gates
+with a patch of its own, which the grade does not take. Their cost was
+measured only at 850 MHz: release 2.0 draws 73.19 mW against release
+1.1's 73.48 mW, with 6.96 against 7.36 mW of clock power (run 28,
+``release_2_0.rst``). Scaled by 1,176 / 1,066 that is about 0.3 to
+0.45 mW of the grade's 78.0 mW. This is an estimate, because no grade
+was built with the gates.
+
+7 Not done
 ==========
 
 A whole ``make signoff`` of commit 9228701, with the grade's two runs
-in the recipe, was not run. No GDS XOR was run on run 26's release
-builds; their DEF checksums equal run 21's. Capture at speed has no
+in the recipe, was not run; the recipe now runs one release run of
+each of four configurations (README, section 7.5). Run 29 rebuilt the
+grade with run 26's DEF checksum and an empty GDS XOR against it. Capture at speed has no
 constraints of its own in any build. The SRAM figures rest on
 typical-only views and are estimates.

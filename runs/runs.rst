@@ -103,6 +103,22 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     sign-off (commit a402d16); grade
     runs by hand, SIGNOFF PASS and
     release PASS
+27  release 2.0, first build with       final        +46.9  0    +8.9  0        0     --
+    its RTL patch and 106 spare groups
+    (``release_2_0.rst``)
+27  the same, slack, electrical,        sign-off of  +58.4  0    +9.9  0        --    --
+    clocks, equiv, structure; 8 ports   slack and
+    without buffer                      others
+28  release 2.0, input port buffers     final        +27.5  0    +9.1  0        0     36,737
+    kept
+28  the same, whole sign-off run with   sign-off     +34.9  0    +10.3 0        0     36,737
+    --record (commit 6b05836),
+    SIGNOFF PASS
+29  releases 1.0, 1.1 and the grade     frozen check --     --   --    --       --    --
+    rebuilt at commit ef9cddc: DEFs     of the ECO
+    equal to run 26's, GDS XOR empty
+30  CI of commit ada9c21 with release   placement    --     --   --    --       --    --
+    2.0's steps: 10 passed, 0 failed
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -110,6 +126,11 @@ and run 8 at one; the others met it. The slacks of runs 13 to 18 are
 sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
+
+Runs 27 to 30 are release 2.0 (``release_2_0.rst``). The final
+figures of runs 27 and 28 are the flow's report, with its design area;
+the sign-off ones are the worst of every mode and corner. Run 27's
+design area was not kept.
 
 Runs 23 to 26 are the 938 grade; run 26's figures are the grade's (``grade_938.rst``). Run 23's placement
 figures are by path class with ideal clocks; its final figures and run

@@ -1,0 +1,260 @@
+.. ======================================================================
+.. release_2_0.rst: build and sign-off of release 2.0
+.. ======================================================================
+
+####################################
+Release 2.0: fresh build with spares
+####################################
+
+Release 2.0 builds the release 1.1 function afresh at 850 MHz, with its
+own RTL patch (``r2/rtl.patch``) on top of ``eco/rtl.patch`` and with
+spare cell groups inserted after global placement (cdec_slice
+specification, section 14). It uses the release's constraints and the
+released outline, macro places, pin plan and power grid, and its flow
+settings (``flow/config_r2.mk``) include the release's and add only the
+spare insertion and the input port buffer hook. ``make r2-*`` runs the
+release's recipes in ``build/r2``, and ``signoff/cdec_slice_r2.toml``
+judges it against the locked limits. Runs 27 to 30 of the run table
+belong to it.
+
+.. image:: cdec_slice_r2_spares.png
+   :width: 560
+   :alt: routed layout of release 2.0 with the spare cells marked
+
+1 RTL patch
+===========
+
+The patch moves the 200 registers of release 1.1 behind clock gates:
+the RL of each record end and the bases sent behind one new gate
+(u_sent_gate), each open-slice entry's base count behind that entry's
+gate, and the RL registers and the output stage's base count behind the
+output registers' gates. The following table compares the synthesized
+netlists of the patched sources.
+
+=================================  ==================  ==================
+Figure                             Release 1.1 RTL     Release 2.0 RTL
+=================================  ==================  ==================
+cells                              86,718              86,912
+cell area, um2                     28,339.3            28,343.6
+clock gates                        500                 501
+flops on a free-running clock      3,806               3,606
+of the 200 new flops, gated        0                   200
+=================================  ==================  ==================
+
+On the patched RTL the release 1.1 bench passed unchanged (16 of 16
+runs, 228 cycles per record), coverage gave 98.4% of lines and 96.5% of
+branches, mutants 26 of 30 and 16 of 20 (the survivors of release 1.1,
+none in the patched lines), and the four-state reset run passed on RTL
+and netlist (``signoff run --only lock,design,bench``, ``coverage`` and
+``mutants`` on the release 2.0 configuration, before run 27). Run 28
+repeats each of them in the whole sign-off run.
+
+2 Spare insertion
+=================
+
+``flow/spares.tcl`` runs after the scan stitch in the global placement
+stage. It reads the rows, sites, macros, halos, blockages and fixed
+cells from the database, lays the grid of 64 rows (17.28 um) from half
+a pitch inside the core's lower-left corner, and places each group of
+17 cells in one row on the site grid within 2 um and one row of its
+point, FIXED and don't-touch, with every input on the group's tie-low
+net. The following lines are its summary in run 28 (the same in run
+27).
+
+::
+
+   Spare cells (grid pitch 17.280 um, origin 10.692 10.800 um)
+     grid points                176  (16 columns, 11 rows)
+     grid groups                 86
+     skipped, no row             82
+     skipped, blocked             8
+     dense squares               27  (u_assembler, u_in_parser, u_config over half of the placed area)
+     dense groups                20
+     dense, no row                5
+     dense, blocked               2
+   Spare cells: 106 groups, 1802 cells, 230.28 um2, 1.13% of 20339 um2 of placed cells
+
+The share of 1.13% is of the cell area after global placement. Against
+the 22,302 um2 of placed cells in the final DEF it is 1.03%. A unit's
+share of a grid square counts its named registers and the gates that
+drive them, traced back one level at a time; 5,510 gates reach no named
+cell and count only in the square's total. The repair left the 106
+tie-low nets alone, and the tree builder took no spare.
+
+3 Run 27: first build
+=====================
+
+The first build went to GDS in 5 min 22 s. The flow's final report
+gave +46.9 ps of setup at SS and +8.9 ps of hold at FF. The sign-off
+run of slack, electrical, clocks, equivalence and structure on it gave
+these figures:
+
+===============================  ==========================
+Check                            Run 27
+===============================  ==========================
+setup, func SS (aged)            +58.4 ps
+setup, shift SS                  +253.1 ps
+hold, func FF                    +9.9 ps
+clock transition at clock pins   33.8 ps at the worst
+clock skew (sign-off)            36.8 ps
+equiv, structure, clocks         pass (6, 7 and 16 items)
+electrical                       fail: port_buffers
+===============================  ==========================
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 685 s
+           fail port_buffers: 8 ports meet logic with no buffer or pad between:
+           s_axis_tdata[157], s_axis_tdata[159], s_axis_tdata[175], s_axis_tdata[183], s_axis_tdata[192] and 3 more
+
+The repair after the tree had taken the buffers of 8 stream inputs into
+the logic behind them, as in the 938 grade's first trial (run 23).
+Release 2.0 now takes the grade's hook, which keeps the input port
+buffers through repair. The gated sinks stayed well within the 60 ps
+clock transition limit, where the ECO's first tree had reached 82 ps.
+
+Two own checks failed on the first build. The scan shift check counted
+the 212 spare flops among the scan flops (27,501 against 27,289 in
+chains), and now counts them apart. The spare check compared the build
+with a map written from a build of release 1.1's sources, and the map
+was written again from this build (106 groups instead of 105). The
+clock check passed with 345.0 ps of clk_core insertion and 38.0 ps of
+skew at SS.
+
+4 Run 28: input port buffers kept
+=================================
+
+The hook changed the clock tree stage and the stages after it. The
+placement stage ran again as well, because the text of its settings
+section had changed by one ruler line, and gave the same spare summary.
+The hook kept the
+buffers of 200 inputs. The flow's final report gave +27.5 ps of setup
+at SS and +9.1 ps of hold at FF, and the detailed route ended with no
+violation.
+
+The sign-off run with ``--record`` on this build (commit 6b05836, six
+jobs, alone on the machine) took 73 min. Mutants were 26 of 30 and 16 of 20 (86.7% and 80.0%, the
+survivors of release 1.1), coverage 98.4% of lines and 96.5% of
+branches. Its log ends:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 748 s
+   PASS  slack        39 of 39 items passed, 758 s
+   PASS  clocks       16 of 16 items passed, 1914 s
+   PASS  gatesim      24 of 24 items passed, 3394 s
+   PASS  drc          3 of 3 items passed, 3650 s
+   PASS  mutants      2 of 2 items passed, 4152 s
+   figures: bench_record_cycles=228 synth_cells=86901 cell_area_um2=22302 power_mw=73.189
+            period_ns=1.176 setup_slack_ns=0.034941 hold_slack_ns=0.010334
+   SIGNOFF PASS cdec_slice_r2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs in the Huffman unit from
+u_huffman.match[2] to u_huffman.select[15] (+34.9 ps), then the series
+buffer's window from written to win_avail (+48.9 ps). The entry-sum
+adders of release 1.1, whose path was release 1.1's worst (+37.7 ps),
+are no longer among the worst paths. The aged timing reports of the
+hand-off (``make r2-handoff``, the flow's extraction) give the
+following summary for func mode at SS:
+
+::
+
+   check  group               WNS          TNS  violating  worst endpoint
+   setup  clk_core           27.5          0.0          0  u_huffman.select[15]$_SDFF_PP0_/D
+   setup  clk_host          312.6          0.0          0  u_out_port.m_axis_tdata[104]$_SDFF_PP0_/D
+   setup  asynchronous      839.4          0.0          0  u_host_reset_core_sync.release_stage2$_DFF_PN0_/RESETN
+   setup  path delay        159.8          0.0          0  u_assembler.g_open[5].counter_q[12]$_SDFFE_PP0P_/D
+   hold   clk_core           16.2          0.0          0  u_config.g_copy[0].g_table[6].g_entry[7].entry_q[12]$_SDFF_PP0_/SI
+
+The following table sets release 2.0 against release 1.1 figure by
+figure. Release 1.1's sign-off figures are those of run 26's rebuild of
+the ECO, whose DEF equals run 21's.
+
+===============================  ===================  ===================
+Figure                           Release 1.1          Release 2.0 (run 28)
+===============================  ===================  ===================
+setup, func SS (aged)            +37.7 ps             +34.9 ps
+setup, shift SS                  +231.4 ps            +413.0 ps
+hold, FF                         +6.2 ps              +10.3 ps
+clk_core insertion / skew (own)  321.5 / 35.3 ps      340.0 / 34.8 ps
+clk_host insertion / skew (own)  225.4 / 19.9 ps      224.7 / 19.6 ps
+worst clock pin transition       39.8 ps              33.7 ps
+SLVT share (own)                 5.6%                 3.0%
+power, workload                  73.48 mW             73.19 mW
+of it clock power                7.36 mW              6.96 mW
+leakage                          1.60 mW              1.54 mW
+IR drop                          0.74%                0.85%
+placed instances                 162,056              149,794 (1,802 spares)
+cell area                        22,523 um2           22,302 um2 (230 spare)
+wire length                      953,320 um           905,393 um
+synthesized cells                86,707               86,901
+===============================  ===================  ===================
+
+Every own check of the build passed (``make r2-own-checks``): the
+floorplan and scan targets (16 chains of 1,705 to 1,706 flops, 27,289
+scan flops in chains), the clock targets (clk_core 340.0 ps and 34.8 ps
+at SS, clk_host 224.7 ps and 19.6 ps; 100.00% of 15,280.3 um of
+non-leaf clock wire on M5 to M7), the area targets (SLVT 3.0%, starting
+utilization 52.5%), the aging derate (1.110 late on registers, 1.160 on
+the SRAMs), the scan shift through all 16 chains with the 212 spare
+flops counted apart, the four-state reset run on RTL and netlist at
+1.176 ns, and the spare check. The spare check was then run on a copy
+of the DEF with group 12 moved up one row and a spare output connected
+to its tie net, and failed:
+
+::
+
+   FAIL  groups where the map says, FIXED, names and masters of the mix: 17 misses, such as spare_g12_inv1_1 stands at (196.722, 11.070) N, the map says (196.722, 10.800) N
+   FAIL  spare outputs unconnected: 1 connected, such as spare_g5_nand2_1/Y on spare_g5_tie_low
+   FAIL  tie-low nets driven by their group's tie-low cell alone: 1 misses, such as spare_g5_tie_low has drivers [('spare_g5_nand2_1', 'Y'), ('spare_g5_tielo_1', 'L')] and 0 pins of other cells
+   check_spares: 3 failures
+
+5 Run 29: released builds unchanged
+===================================
+
+A clean clone of commit ef9cddc rebuilt release 1.0, the 1.1 ECO and
+the 938 grade (``make gds``, ``make eco``, ``make g938``) in 965 s. The
+final DEFs equal run 26's by checksum, ``scripts/gds_xor.py`` found no
+difference on any layer of each GDS against run 26's, and the ECO's
+frozen check passed.
+
+=============  ==========================  ===========  ============
+Build          DEF sha256 (run 26 = 29)    GDS XOR      frozen
+=============  ==========================  ===========  ============
+release 1.0    b9665987...                 empty        --
+1.1 ECO        2a202a36...                 empty        7 of 7
+938 grade      90fc6994...                 empty        --
+=============  ==========================  ===========  ============
+
+6 Run 30: integration
+=====================
+
+CI of commit ada9c21 in a clean clone with an empty HOME ran the
+release 2.0 bench on its patched RTL, its flow through placement with
+the spares, its early sign-off run and the equivalence of its placed
+netlist beside the other steps, and ended "10 passed, 0 failed" in
+838 s, with a sign-off run beside it on the machine.
+
+The CI of commit 97a6981 had failed its release 1.0 layout step. The
+three layouts side by side raced on the grade set-up's stamp
+(``mv: cannot stat 'build/stamps/grade.hash.new'``), so stamps are now
+written through files of the calling shell's own, with the same hash,
+and the grade's and release 2.0's goals take the set-up from the make
+that calls them. Before that, the CI of commit 01a1f35 failed release
+2.0's layout step, because the constraint check counted the 212 spare
+flops' clock pins as unclocked registers. The check now lets those
+pins alone stand, and a placed database with one assembler flop's
+clock cut still fails it (2 failures).
+
+7 Not run and open
+==================
+
+- The whole ``make signoff`` of the four configurations was not run.
+  Its plan is in the README, section 7.5.
+- No proof of equivalence between the release 1.1 RTL and the release
+  2.0 RTL was run; the locked bench, coverage and mutants on the
+  patched RTL stand for it.
+- clk_core insertion of 340.0 ps is 10 ps inside its limit.
+- The spare check takes the chain list's first and last flops only, so
+  it shows by their pins that no spare is in a chain.
+- SRAM timing and power rest on typical-only views and are estimates.
