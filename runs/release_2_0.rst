@@ -149,6 +149,21 @@ branches. Its log ends:
             period_ns=1.176 setup_slack_ns=0.034941 hold_slack_ns=0.010334
    SIGNOFF PASS cdec_slice_r2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+At placement, before the tree and its repair, the path classes of the
+938 grade's trial (``make r2-path-classes``, ideal clocks) gave the
+following figures. The entry-sum adders, placed afresh with their unit,
+met, and the 5 failing endpoints closed in the repair after the tree.
+
+::
+
+   class             wns_ps       tns_ps   failing  worst_path
+   entry_sum            met          0.0         0
+   table_read           met          0.0         0
+   series_window        met          0.0         0
+   lane_other         -81.3       -103.2         3  g_lane[0].u_rans_lane.g_pack[2].count[2]$_SDFF_PP0_/QN -> g_lane[0].u_rans_lane.c_sym[6]$_SDFF_PP0_/D
+   assembler            met          0.0         0
+   other              -11.4        -16.2         2  u_arith.dividend[31]$_SDFF_PP0_/QN -> u_arith.remainder[31]$_SDFF_PP0_/D
+
 The worst setup path at SS runs in the Huffman unit from
 u_huffman.match[2] to u_huffman.select[15] (+34.9 ps), then the series
 buffer's window from written to win_avail (+48.9 ps). The entry-sum
