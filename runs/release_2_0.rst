@@ -205,6 +205,12 @@ wire length                      953,320 um           905,393 um
 synthesized cells                86,707               86,901
 ===============================  ===================  ===================
 
+The release run on the same build, ``signoff run
+signoff/cdec_slice_r2.toml --release`` (six jobs, with the first runs
+of a rehearsal of ``make signoff`` beside it for its last half hour),
+ended ``SIGNOFF PASS cdec_slice_r2: 29 passed`` with the record check
+at 16 of 16 items.
+
 Every own check of the build passed (``make r2-own-checks``): the
 floorplan and scan targets (16 chains of 1,705 to 1,706 flops, 27,289
 scan flops in chains), the clock targets (clk_core 340.0 ps and 34.8 ps

@@ -114,6 +114,8 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
 28  the same, whole sign-off run with   sign-off     +34.9  0    +10.3 0        0     36,737
     --record (commit 6b05836),
     SIGNOFF PASS
+28  the same build, release run,        release of   +34.9  0    +10.3 0        0     36,737
+    SIGNOFF PASS, record 16 of 16       2.0
 29  releases 1.0, 1.1 and the grade     frozen check --     --   --    --       --    --
     rebuilt at commit ef9cddc: DEFs     of the ECO
     equal to run 26's, GDS XOR empty
