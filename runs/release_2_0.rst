@@ -254,7 +254,8 @@ CI of commit ada9c21 in a clean clone with an empty HOME ran the
 release 2.0 bench on its patched RTL, its flow through placement with
 the spares, its early sign-off run and the equivalence of its placed
 netlist beside the other steps, and ended "10 passed, 0 failed" in
-838 s, with a sign-off run beside it on the machine.
+838 s, with a sign-off run beside it on the machine. The CI of commit
+8a97b4a ended the same in 788 s.
 
 The CI of commit 97a6981 had failed its release 1.0 layout step. The
 three layouts side by side raced on the grade set-up's stamp
@@ -267,11 +268,44 @@ flops' clock pins as unclocked registers. The check now lets those
 pins alone stand, and a placed database with one assembler flop's
 clock cut still fails it (2 failures).
 
-7 Not run and open
+7 Run 31: rehearsal of the whole run, stopped
+=============================================
+
+``make signoff`` ran in a clean clone of commit b1f53bb (build inputs
+equal to the head's) and was stopped by hand 2 h 50 min in, when
+release 2.0's run had just started in the second slot, so that the
+work could land within the session. Until 18:25 the release run of
+section 4 and, until 18:41, the CI of commit 8a97b4a ran beside it. What
+it reached is given in the following table.
+
+=================================  ==========================================
+Step                               Outcome
+=================================  ==========================================
+builds and hand-offs of all four   1,555 s; final DEFs of release 1.0, the
+                                   ECO and the grade equal to run 26's, and
+                                   release 2.0's equal to run 28's
+                                   (85c707d6...) by checksum
+slot A, release 1.0                started at +0 s, SIGNOFF PASS (29 passed)
+                                   in 5,208 s; own checks passed in 447 s
+slot B, 1.1 ECO                    started at +2,706 s, SIGNOFF PASS (30
+                                   passed, frozen included) in 5,264 s; own
+                                   checks passed in 610 s
+slot A, 938 grade                  started at +5,655 s, 23 checks passed when
+                                   stopped
+slot B, release 2.0                started at +8,580 s, stopped at once
+used memory                        peak 37,845 MB, with release 1.0's and the
+                                   ECO's runs side by side
+=================================  ==========================================
+
+The slots kept their order and stagger, and each build's own checks ran
+as its run ended. The grade's and release 2.0's runs of the recipe were
+not completed, so this is no whole run.
+
+8 Not run and open
 ==================
 
-- The whole ``make signoff`` of the four configurations was not run.
-  Its plan is in the README, section 7.5.
+- The whole ``make signoff`` of the four configurations was not run to
+  its end (run 31 was stopped). Its plan is in the README, section 7.5.
 - No proof of equivalence between the release 1.1 RTL and the release
   2.0 RTL was run; the locked bench, coverage and mutants on the
   patched RTL stand for it.
