@@ -720,7 +720,7 @@ R2_VARIABLES = \
   OWN_CHECKS_EXTRA=spare-check \
   $(R2_TOOL_VARIABLES)
 
-.PHONY: r2 r2-sources r2-signoff-run r2-release-run r2-record-pictures $(addprefix r2-,$(G938_GOALS) spare-check)
+.PHONY: r2 r2-sources r2-signoff-run r2-release-run r2-record-pictures r2-rtl-equiv $(addprefix r2-,$(G938_GOALS) spare-check)
 
 ifeq ($(CHECK_ONLY),)
 
@@ -751,6 +751,23 @@ r2-signoff-run: r2-gds
 r2-release-run: r2-gds
 	signoff run signoff/$(DESIGN_NAME)_r2.toml -j $(SIGNOFF_JOBS) --release --out $(R2_RELEASE_DIR) 2>&1 \
 	  | tee $(R2_RELEASE_DIR).log
+
+# Release 2.0's RTL against release 1.1's, module by module: the modules
+# that r2/rtl.patch changes are each synthesized alone and their netlist
+# proved equal to release 1.1's RTL of the module, with the clock gates
+# read as enables, and to release 2.0's own; every other RTL file must be
+# the same in both. R2_RTL_EQUIV_EDIT names a sed script that plants a
+# fault in the release 2.0 copy (tests/rtl_equiv).
+R2_EQUIV_MODULES   = cdec_assembler cdec_out_port
+R2_RTL_EQUIV_DIR   = $(R2_DIR)/checks/rtl_equiv
+R2_RTL_EQUIV_EDIT ?=
+
+r2-rtl-equiv: r2-sources
+	mkdir -p $(R2_DIR)/checks
+	status=0; \
+	  bash tools/rtl_equiv.sh $(ECO_SRC)/rtl $(R2_SRC)/rtl $(R2_RTL_EQUIV_DIR) "$(R2_EQUIV_MODULES)" "$(SLOW_LIBS)" \
+	    $(R2_RTL_EQUIV_EDIT) > $(R2_RTL_EQUIV_DIR).log 2>&1 || status=1; \
+	  cat $(R2_RTL_EQUIV_DIR).log; exit $$status
 
 R2_SPARES_PICTURE = $(R2_DIR)/pictures/$(DESIGN_NAME)_spares.png
 

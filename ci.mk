@@ -51,13 +51,15 @@ ci-function-eco:
 	  && touch $(CI_RESULTS)/function_eco.pass || touch $(CI_RESULTS)/function_eco.fail
 
 # The bench of release 2.0 on its patched RTL, which the ci goal makes
-# first.
+# first, and the equivalence of its RTL with release 1.1's by module.
 CI_FUNCTION_R2_DIR = build/ci_function_r2
 
 ci-function-r2:
 	test -f $(R2_SRC)/sources.done \
 	  && signoff run signoff/$(DESIGN_NAME)_r2.toml --only lock,design,bench -j 6 --out $(CI_FUNCTION_R2_DIR) \
 	  && touch $(CI_RESULTS)/function_r2.pass || touch $(CI_RESULTS)/function_r2.fail
+	$(MAKE) --no-print-directory r2-rtl-equiv \
+	  && touch $(CI_RESULTS)/rtl_equiv_r2.pass || touch $(CI_RESULTS)/rtl_equiv_r2.fail
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow && touch $(CI_RESULTS)/layout.pass || touch $(CI_RESULTS)/layout.fail

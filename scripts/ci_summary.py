@@ -6,7 +6,7 @@
 import sys
 from pathlib import Path
 
-STEPS = ["model", "function", "function_eco", "function_r2", "layout", "equiv", "layout_938", "equiv_938",
+STEPS = ["model", "function", "function_eco", "function_r2", "rtl_equiv_r2", "layout", "equiv", "layout_938", "equiv_938",
          "layout_r2", "equiv_r2"]
 
 folder = Path(sys.argv[1])
