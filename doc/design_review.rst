@@ -275,8 +275,9 @@ N1    The 1.1 patch loads its 200 new      high    Release 2.0 has a patch of it
       clock gates, so a fresh synthesis            cdec_clock_gate (one new gate,       electrical, clocks); the
       leaves them free-running again (the          three shared). The locked bench      own clock check of its
       938 grade has them so), and the              passes on it unchanged, and          build; the power against
-      promised gain would not happen.              equivalence, coverage and mutants    release 1.1
-                                                   take it as reference.
+      promised gain would not happen.              equivalence, coverage and mutants    release 1.1; the RTL
+                                                   take it as reference.                equivalence with release
+                                                                                        1.1 by module (run 33)
 N2    The listed group mix sums to about   medium  The specification derives the group  the spare check in the
       1.9 to 2.4 um2 by the kit's LEF,             area (2.172 um2), the count from     own checks of run 28's
       not 6, so 55 groups would be 0.5%            the fix that the spares serve, the   build (106 groups, 230.3

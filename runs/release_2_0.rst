@@ -14,7 +14,7 @@ released outline, macro places, pin plan and power grid, and its flow
 settings (``flow/config_r2.mk``) include the release's and add only the
 spare insertion and the input port buffer hook. ``make r2-*`` runs the
 release's recipes in ``build/r2``, and ``signoff/cdec_slice_r2.toml``
-judges it against the locked limits. Runs 27 to 30 of the run table
+judges it against the locked limits. Runs 27 to 33 of the run table
 belong to it.
 
 .. image:: cdec_slice_r2_spares.png
@@ -301,14 +301,58 @@ The slots kept their order and stagger, and each build's own checks ran
 as its run ended. The grade's and release 2.0's runs of the recipe were
 not completed, so this is no whole run.
 
-8 Not run and open
+8 Run 33: RTL equivalence with release 1.1
+==========================================
+
+``make r2-rtl-equiv`` at commit 90221ec proves release 2.0's RTL equal
+to release 1.1's module by module. The release 2.0 patch changes two
+modules, cdec_assembler and cdec_out_port. Each is synthesized alone
+from release 2.0's RTL, and its netlist is proved equal to release
+1.1's RTL of the module, with each library clock gate read as the
+enable of its flip-flops, and to release 2.0's own RTL, with the gates
+as cells. Both proofs are in mode replace (each power-up state of the
+netlist acts as some power-up state of the reference), with an x of the
+reference allowed any value, since both modules hold x constants. The
+other 15 RTL files, the top among them, must be the same byte for byte.
+One netlist of each module is thus proved equal to both RTLs.
+
+The verdicts of run 33 (``build/r2/checks/rtl_equiv.log``):
+
+======================  ======================================  ==========================
+Module                  Reference RTL                           Verdict
+======================  ======================================  ==========================
+cdec_assembler          release 1.1's, clock gates as enables   EQUIVALENT (exit 0), 8 s
+cdec_assembler          release 2.0's, clock gates as cells     EQUIVALENT (exit 0), 3 s
+cdec_out_port           release 1.1's, clock gates as enables   EQUIVALENT (exit 0), 2 s
+cdec_out_port           release 2.0's, clock gates as cells     EQUIVALENT (exit 0), 1 s
+the other 15 RTL files  byte for byte                           the same
+======================  ======================================  ==========================
+
+The check was seen to fail on three bad inputs: a reset value of 1 for
+the output port's base count (``tests/rtl_equiv/slice_bases_reset.sed``,
+NOT-EQUIVALENT in 4 s), the slice take left out of the enable of the
+assembler's new gate (``sent_gate_no_take.sed``, NOT-EQUIVALENT after
+276 s, with that gate named as the suspect), and a line added to
+cdec_config.sv in a copy of release 2.0's RTL (a file outside the two
+modules, which the file comparison failed).
+
+A proof of the whole block, release 2.0's placed netlist against
+release 1.1's RTL with the clock gates as enables, ended without an
+answer after 14 minutes (no relation found between the registers, 417
+of them without partner), which is why the check goes module by
+module. What the module proofs leave out: the gated clocks are read as
+enables, so a glitch on a gated clock is not judged by them (the gates
+are the kit's clock gate cells); the modules' x constants are taken as
+any value.
+
+9 Not run and open
 ==================
 
 - The whole ``make signoff`` of the four configurations was not run to
   its end (run 31 was stopped). Its plan is in the README, section 7.5.
-- No proof of equivalence between the release 1.1 RTL and the release
-  2.0 RTL was run; the locked bench, coverage and mutants on the
-  patched RTL stand for it.
+- The RTL equivalence with release 1.1 (run 33) is proved module by
+  module for the two changed modules, with the clock gates read as
+  enables; a proof of the whole block ended without an answer.
 - clk_core insertion of 340.0 ps is 10 ps inside its limit.
 - The spare check takes the chain list's first and last flops only, so
   it shows by their pins that no spare is in a chain.

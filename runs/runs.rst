@@ -125,6 +125,9 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     b1f53bb): 1.0 and ECO release runs  (stopped)
     SIGNOFF PASS, own checks pass;
     stopped in the grade's and 2.0's
+33  release 2.0's RTL against release   RTL          --     --   --    --       --    --
+    1.1's by module (commit 90221ec):
+    4 proofs EQUIVALENT, 15 files same
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -133,7 +136,7 @@ sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
 
-Runs 27 to 31 are release 2.0 (``release_2_0.rst``). The final
+Runs 27 to 33 are release 2.0 (``release_2_0.rst``). The final
 figures of runs 27 and 28 are the flow's report, with its design area;
 the sign-off ones are the worst of every mode and corner. Run 27's
 design area was not kept.
