@@ -284,10 +284,10 @@ N2    The listed group mix sums to about   medium  The specification derives the
       of the cell area, and the count,             pitch (17.28 um) and the share       um2, 1.03%), seen to
       pitch, map and check disagreed.              once, and the map and the spare      fail on a moved group
                                                    check follow from it.                and a connected output
-N3    ``make signoff`` of four builds      medium  Each configuration has one release   the whole run of ``make
-      with a record run and a release run          run against its committed record,    signoff`` with all four
-      for each new configuration,                  and a record run is a separate step  configurations, which
-      staggered slots and own checks               by hand. Each build's own checks     has not been made yet
-      after all runs came to 347 to 356            run when its run ends, in the slot
-      minutes against 360.                         that it frees.
+N3    ``make signoff`` of four builds      medium  Each configuration has one release   run 32, the whole ``make
+      with a record run and a release run          run against its committed record,    signoff`` of all four
+      for each new configuration,                  and a record run is a separate step  configurations in a clean
+      staggered slots and own checks               by hand. Each build's own checks     clone: SIGNOFF PASS four
+      after all runs came to 347 to 356            run when its run ends, in the slot   times, own checks pass,
+      minutes against 360.                         that it frees.                       272 minutes, peak 35.4 GB
 ====  ===================================  ======  ===================================  ========================

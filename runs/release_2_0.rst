@@ -301,7 +301,63 @@ The slots kept their order and stagger, and each build's own checks ran
 as its run ended. The grade's and release 2.0's runs of the recipe were
 not completed, so this is no whole run.
 
-8 Run 33: RTL equivalence with release 1.1
+8 Run 32: whole sign-off run
+============================
+
+``make signoff`` in a clean clone of commit d78e428, with an empty HOME
+and ``build`` a new folder, ran from 20:48 to 01:20 (16,333 s, exit 0).
+It rebuilt the four configurations with their hand-offs in 1,446 s and
+then ran ``scripts/signoff_slots.sh``: one release run of each against
+its committed record, in two slots on four jobs each, and each build's
+own checks as its run ended. The following table gives its times
+(``build/signoff_times.txt``) and results.
+
+====  =============  ==================  =================  =============  =================
+Slot  Configuration  Start after the     Release run        Own checks     Result, checks
+                     builds                                                passed
+====  =============  ==================  =================  =============  =================
+A     release 1.0    0 min (0 s)         93 min (5,566 s)   9 min (523 s)  SIGNOFF PASS, 29
+B     1.1 ECO        45 min (2,706 s)    91 min (5,468 s)   9 min (526 s)  SIGNOFF PASS, 30
+A     938 grade      101 min (6,089 s)   90 min (5,401 s)   8 min (501 s)  SIGNOFF PASS, 29
+B     release 2.0    147 min (8,790 s)   93 min (5,598 s)   8 min (499 s)  SIGNOFF PASS, 29
+====  =============  ==================  =================  =============  =================
+
+The summary that the recipe printed (excerpt of its log):
+
+.. code-block:: text
+
+   SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_slice_938: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_slice_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off memory: peak 35369 MB used, limit 40000 MB
+   sign-off total time: 16333 s
+
+Each release run passed its record check (16 of 16) with the figures of
+the committed record: release 2.0 setup +34.9 ps, hold +10.3 ps, 73.19
+mW, 86,901 synthesized cells, as in run 28. The ECO's frozen check
+passed (7 of 7, 398 s). Release 2.0's own checks gave the figures of
+run 28 again: clk_core insertion 340.0 ps and skew 34.8 ps, clk_host
+224.7 and 19.6 ps, non-leaf clock wire 100.00% on M5 to M7, SLVT 3.0%,
+starting utilization 52.5%, 27,289 scan flops in 16 chains with 212
+spare flops apart and 0 mismatches in the scan shift, no unknown output
+in the four-state reset runs, and the spare check with 0 failures (106
+groups, 86 grid and 20 dense).
+
+The final DEFs of the build equal the earlier runs' by sha256:
+release 1.0 b9665987..., the ECO 2a202a36..., the grade 90fc6994...
+(run 26) and release 2.0 85c707d6... (run 28). ``scripts/gds_xor.py``
+found no difference on any layer between each released GDS and run
+26's (about 145 s each), run on the build after the whole run.
+
+The used memory peaked at 35,369 MB at 22:26, with the release 1.0 and
+ECO runs side by side; the grade's and release 2.0's starts peaked at
+34,407 MB. During the run's first 90 minutes the equivalence trials of
+run 33 ran beside it (four threads for 14 minutes, then jobs of up to
+10 minutes on two threads). The runs took 90 to 93 minutes each, against 82 to 85 in run
+26 and 73 for release 2.0 alone in run 28.
+
+9 Run 33: RTL equivalence with release 1.1
 ==========================================
 
 ``make r2-rtl-equiv`` at commit 90221ec proves release 2.0's RTL equal
@@ -345,15 +401,16 @@ enables, so a glitch on a gated clock is not judged by them (the gates
 are the kit's clock gate cells); the modules' x constants are taken as
 any value.
 
-9 Not run and open
-==================
+10 Not run and open
+===================
 
-- The whole ``make signoff`` of the four configurations was not run to
-  its end (run 31 was stopped). Its plan is in the README, section 7.5.
 - The RTL equivalence with release 1.1 (run 33) is proved module by
   module for the two changed modules, with the clock gates read as
   enables; a proof of the whole block ended without an answer.
 - clk_core insertion of 340.0 ps is 10 ps inside its limit.
+- 3,611 flops of every release load on the free-running clock
+  (specification, section 10); release 2.0 gates only the 200
+  registers of release 1.1.
 - The spare check takes the chain list's first and last flops only, so
   it shows by their pins that no spare is in a chain.
 - SRAM timing and power rest on typical-only views and are estimates.

@@ -125,6 +125,10 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     b1f53bb): 1.0 and ECO release runs  (stopped)
     SIGNOFF PASS, own checks pass;
     stopped in the grade's and 2.0's
+32  make signoff in a clean clone of    sign-off of  +34.9  0    +10.3 0        0     36,737
+    commit d78e428: four release runs   2.0
+    SIGNOFF PASS, own checks pass,
+    4 h 32 min, peak 35.4 GB
 33  release 2.0's RTL against release   RTL          --     --   --    --       --    --
     1.1's by module (commit 90221ec):
     4 proofs EQUIVALENT, 15 files same
