@@ -392,6 +392,10 @@ assembler's new gate (``sent_gate_no_take.sed``, NOT-EQUIVALENT after
 cdec_config.sv in a copy of release 2.0's RTL (a file outside the two
 modules, which the file comparison failed).
 
+``make ci`` runs the check after release 2.0's bench. The CI of commit
+2eda858 in a clean clone with an empty HOME ended "11 passed, 0
+failed" in 784 s, after the whole run of run 32 had ended.
+
 A proof of the whole block, release 2.0's placed netlist against
 release 1.1's RTL with the clock gates as enables, ended without an
 answer after 14 minutes (no relation found between the registers, 417
