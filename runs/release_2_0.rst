@@ -366,8 +366,8 @@ modules, cdec_assembler and cdec_out_port. Each is synthesized alone
 from release 2.0's RTL, and its netlist is proved equal to release
 1.1's RTL of the module, with each library clock gate read as the
 enable of its flip-flops, and to release 2.0's own RTL, with the gates
-as cells. Both proofs are in mode replace (each power-up state of the
-netlist acts as some power-up state of the reference), with an x of the
+as cells. Both proofs let each power-up state of the netlist act as
+some power-up state of the reference, with an x of the
 reference allowed any value, since both modules hold x constants. The
 other 15 RTL files, the top among them, must be the same byte for byte.
 One netlist of each module is thus proved equal to both RTLs.
@@ -377,18 +377,18 @@ The verdicts of run 33 (``build/r2/checks/rtl_equiv.log``):
 ======================  ======================================  ==========================
 Module                  Reference RTL                           Verdict
 ======================  ======================================  ==========================
-cdec_assembler          release 1.1's, clock gates as enables   EQUIVALENT (exit 0), 8 s
-cdec_assembler          release 2.0's, clock gates as cells     EQUIVALENT (exit 0), 3 s
-cdec_out_port           release 1.1's, clock gates as enables   EQUIVALENT (exit 0), 2 s
-cdec_out_port           release 2.0's, clock gates as cells     EQUIVALENT (exit 0), 1 s
+cdec_assembler          release 1.1's, clock gates as enables   proved equal, 8 s
+cdec_assembler          release 2.0's, clock gates as cells     proved equal, 3 s
+cdec_out_port           release 1.1's, clock gates as enables   proved equal, 2 s
+cdec_out_port           release 2.0's, clock gates as cells     proved equal, 1 s
 the other 15 RTL files  byte for byte                           the same
 ======================  ======================================  ==========================
 
 The check was seen to fail on three bad inputs: a reset value of 1 for
 the output port's base count (``tests/rtl_equiv/slice_bases_reset.sed``,
-NOT-EQUIVALENT in 4 s), the slice take left out of the enable of the
-assembler's new gate (``sent_gate_no_take.sed``, NOT-EQUIVALENT after
-276 s, with that gate named as the suspect), and a line added to
+a difference found in 4 s), the slice take left out of the enable of
+the assembler's new gate (``sent_gate_no_take.sed``, a difference found
+after 276 s, with that gate named as the suspect), and a line added to
 cdec_config.sv in a copy of release 2.0's RTL (a file outside the two
 modules, which the file comparison failed).
 
@@ -399,7 +399,7 @@ failed" in 784 s, after the whole run of run 32 had ended.
 A proof of the whole block, release 2.0's placed netlist against
 release 1.1's RTL with the clock gates as enables, ended without an
 answer after 14 minutes (no relation found between the registers, 417
-of them without partner), which is why the check goes module by
+of them left unpaired), which is why the check goes module by
 module. What the module proofs leave out: the gated clocks are read as
 enables, so a glitch on a gated clock is not judged by them (the gates
 are the kit's clock gate cells); the modules' x constants are taken as

@@ -131,7 +131,7 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     4 h 32 min, peak 35.4 GB
 33  release 2.0's RTL against release   RTL          --     --   --    --       --    --
     1.1's by module (commit 90221ec):
-    4 proofs EQUIVALENT, 15 files same
+    4 proofs pass, 15 files the same
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
