@@ -783,6 +783,37 @@ r2-record-pictures: r2-gds r2-place
 	cp $(R2_SPARES_PICTURE) runs/$(DESIGN_NAME)_r2_spares.png
 
 # ----------------------------------------------------------------------
+# Release 2.1: the decode cause, as a metal-only ECO on release 2.0
+# ----------------------------------------------------------------------
+
+# The patches of r21/ apply after those of eco/ and r2/ to copies of the
+# RTL, model, bench and cases, and the patched model then writes the
+# cases again, since byte 5 of a DECODE status beat changes.
+R21_DIR     = build/r21
+R21_SRC     = $(R21_DIR)/src
+R21_STAMPS  = $(R21_DIR)/stamps
+R21_PATCHES = r21/rtl.patch r21/model.patch r21/bench.patch
+
+.PHONY: r21-sources
+
+ifeq ($(CHECK_ONLY),)
+
+r21-sources: $(R21_SRC)/sources.done
+
+$(R21_STAMPS)/sources.hash: $(R2_SRC)/sources.done FORCE
+	$(call write_stamp,$(R2_SRC)/sources.done $(wildcard $(R21_PATCHES)) $(shell find $(ECO_COPIED) -type f | sort),$(R21_PATCHES))
+
+$(R21_SRC)/sources.done: $(R21_STAMPS)/sources.hash
+	rm -rf $(R21_SRC)
+	mkdir -p $(R21_SRC)
+	cp -r $(addprefix $(R2_SRC)/,$(ECO_COPIED)) $(R21_SRC)/
+	for patch in $(R21_PATCHES); do patch -d $(R21_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	cd $(R21_SRC) && $(ECO_CASE_COMMAND)
+	touch $@
+
+endif
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
