@@ -813,6 +813,142 @@ $(R21_SRC)/sources.done: $(R21_STAMPS)/sources.hash
 
 endif
 
+# Synthesis of the patched RTL: the reference of sign-off's equivalence
+# check and of the netlist's unknown-output simulation.
+R21_SYNTH_DIR = $(R21_DIR)/synth
+R21_NETLIST   = $(R21_SYNTH_DIR)/$(DESIGN_NAME).v
+
+.PHONY: r21 r21-synth r21-fix r21-spare-use r21-handoff r21-own-checks r21-signoff-run r21-release-run \
+        r21-mask-compare r21-record-pictures
+
+r21-synth: r21-sources $(GRADE_TCL)
+	$(MAKE) --no-print-directory synth RTL_DIR=$(R21_SRC)/rtl SYNTH_DIR=$(R21_SYNTH_DIR) \
+	  STAMP_DIR=$(R21_STAMPS) -o $(GRADE_TCL) -o $(GRADE_MK)
+
+# The fix starts from release 2.0's final database, netlist and DEF.
+R2_RESULTS    = $(abspath build/r2/flow/orfs)/results/asap7/$(DESIGN_NAME)/base
+R2_FINAL_DEF  = build/r2/layout/final.def
+R2_FINAL_GDS  = build/r2/layout/final.gds
+R2_CHAINS     = build/r2/place/scan_chains.txt
+
+R21_FIX       = r21/fix.txt
+R21_SPARE_USE = r21/spare_use.csv
+R21_FIX_DIR   = $(R21_DIR)/fix
+R21_LAYOUT    = $(R21_DIR)/layout
+R21_WORK      = $(abspath $(R21_DIR)/flow/orfs)
+R21_RESULTS   = $(R21_WORK)/results/asap7/$(DESIGN_NAME)/base
+R21_LOGS      = $(R21_WORK)/logs/asap7/$(DESIGN_NAME)/base
+R21_TECH_LEF  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The fix's nets route on M2 to M4 first, so that few masks change; the
+# window holds every other net's wiring within this margin of them.
+R21_TOP_LAYER = M4
+R21_MARGIN_UM = 10
+
+R21_PNR_ENV = KIT_DIR=$(KIT_DIR) MACRO_NAMES="$(MACROS)" NUM_THREADS=$(NUM_THREADS)
+
+r21-fix: $(R21_LAYOUT)/fixed.def
+
+# The map of used spares is written from release 2.0's layout by hand,
+# and committed: each gate takes the nearest free spare of its kind.
+r21-spare-use: r2-gds
+	python3 scripts/spare_fix.py --fix $(R21_FIX) --netlist $(R2_RESULTS)/6_final.v --lef $(ECO_LEFS) \
+	  --def $(R2_FINAL_DEF) --spare-map $(SPARE_MAP) --assign $(R21_SPARE_USE)
+
+ifeq ($(CHECK_ONLY),)
+
+$(R21_STAMPS)/fix.hash: $(R2_FINAL_DEF) FORCE
+	$(call write_stamp,$(R2_FINAL_DEF) $(R2_RESULTS)/6_final.v $(R21_FIX) $(R21_SPARE_USE) scripts/spare_fix.py \
+	  scripts/def_fix.py flow/r21_route.tcl,$(R21_TOP_LAYER) $(R21_MARGIN_UM) $(PNR))
+
+# Connections, then the scratch layout, its route and the splice back
+# into release 2.0's DEF.
+$(R21_LAYOUT)/fixed.def: $(R21_STAMPS)/fix.hash
+	rm -rf $(R21_FIX_DIR) $(R21_LAYOUT)
+	mkdir -p $(R21_FIX_DIR) $(R21_LAYOUT)
+	python3 scripts/spare_fix.py --fix $(R21_FIX) --netlist $(R2_RESULTS)/6_final.v --lef $(ECO_LEFS) \
+	  --used $(R21_SPARE_USE) --patched $(R21_FIX_DIR)/patched.v --edits $(R21_FIX_DIR)/edits.txt
+	python3 scripts/def_fix.py scratch --def $(R2_FINAL_DEF) --edits $(R21_FIX_DIR)/edits.txt \
+	  --tech-lef $(R21_TECH_LEF) --margin $(R21_MARGIN_UM) --nets $(R21_FIX_DIR)/changed_nets.txt \
+	  --out $(R21_FIX_DIR)/scratch.def | tee $(R21_FIX_DIR)/scratch.log
+	$(R21_PNR_ENV) SCRATCH_DEF=$(R21_FIX_DIR)/scratch.def FIX_TOP_LAYER=$(R21_TOP_LAYER) \
+	  ROUTE_DRC=$(R21_FIX_DIR)/route_drc.rpt ROUTED_DEF=$(R21_FIX_DIR)/routed.def \
+	  $(PNR_COMMAND) flow/r21_route.tcl > $(R21_FIX_DIR)/route.log 2>&1 || { tail -n 20 $(R21_FIX_DIR)/route.log; exit 1; }
+	python3 scripts/def_fix.py splice --def $(R2_FINAL_DEF) --edits $(R21_FIX_DIR)/edits.txt \
+	  --routed $(R21_FIX_DIR)/routed.def --out $@.new | tee $(R21_FIX_DIR)/splice.log
+	$(R21_PNR_ENV) DEF_FILE=$@.new CHECK_DRC=$(R21_FIX_DIR)/check_drc.rpt \
+	  $(PNR_COMMAND) flow/r21_check.tcl > $(R21_FIX_DIR)/check.log 2>&1 || { tail -n 20 $(R21_FIX_DIR)/check.log; exit 1; }
+	grep -q '^Wiring faults: 0$$' $(R21_FIX_DIR)/check.log
+	test ! -s $(R21_FIX_DIR)/check_drc.rpt
+	mv $@.new $@
+
+# The flow's final report and GDS merge on the fixed layout, in a work
+# folder of its own: the DEF becomes the routed and the filled database.
+$(R21_LAYOUT)/final.def $(R21_LAYOUT)/final.gds &: $(R21_LAYOUT)/fixed.def
+	rm -rf $(R21_WORK) $(R21_LAYOUT)/final.* $(R21_LAYOUT)/*.txt
+	mkdir -p $(R21_RESULTS)
+	$(R21_PNR_ENV) DEF_FILE=$< DB_FILE=$(R21_RESULTS)/6_1_fill.odb $(PNR_COMMAND) flow/def_to_db.tcl \
+	  > $(R21_LAYOUT)/def_to_db.log 2>&1 || { tail -n 20 $(R21_LAYOUT)/def_to_db.log; exit 1; }
+	cp $(R21_RESULTS)/6_1_fill.odb $(R21_RESULTS)/5_route.odb
+	for stage in 5_route 6_1_fill; do cp $(R2_RESULTS)/6_final.sdc $(R21_RESULTS)/$$stage.sdc; done
+	$(MAKE) --no-print-directory r21-finish $(R21_VARIABLES)
+	python3 scripts/clock_layers.py --def $(R21_RESULTS)/6_final.def --layers $(GRADE_CLOCK_TRUNK_LAYERS) \
+	  | tee $(R21_LAYOUT)/clock_layers.txt
+	awk -v chain=$(R21_CHAIN) -v added=$(R21_CHAIN_ADDED) '$$1 == chain && $$2 ~ /^clk_/ { $$3 += added } { print }' \
+	  $(R2_CHAINS) > $(R21_LAYOUT)/scan_chains.txt
+	cp $(R21_RESULTS)/6_final.def $(R21_LAYOUT)/final.def
+	ln -sfn final.def $(R21_LAYOUT)/$(DESIGN_NAME)_placed.def
+	cp $(R21_RESULTS)/6_final.gds $(R21_LAYOUT)/final.gds
+
+endif
+
+# The scan chain that the fix's flops join, and how many it adds.
+R21_CHAIN       = 4
+R21_CHAIN_ADDED = 3
+
+# The release's recipes on release 2.1's folders, with its built files
+# taken as they are.
+R21_VARIABLES = \
+  FLOW_CONFIG=flow/config_r2.mk FLOW_CONFIG_FILES="flow/config.mk flow/config_r2.mk" \
+  SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_r21.toml RTL_DIR=$(R21_SRC)/rtl \
+  SYNTH_DIR=$(R21_SYNTH_DIR) SYNTH_NETLIST=$(R21_NETLIST) FLOW_DIR=$(R21_DIR)/flow \
+  ORFS_RESULTS=$(R21_RESULTS) ORFS_LOGS=$(R21_LOGS) \
+  STAMP_DIR=$(R21_STAMPS) LAYOUT_DIR=$(R21_LAYOUT) PLACE_DIR=$(R21_LAYOUT) \
+  HANDOFF_DIR=$(R21_DIR)/handoff PICTURE_DIR=$(R21_DIR)/pictures CHECKS_DIR=$(R21_DIR)/checks \
+  LAYOUT_CHECK_DIR=$(R21_DIR)/checks/layout OWN_CHECKS_LOG=$(R21_DIR)/own_checks.log \
+  SCAN_CHAIN_LIST=$(R21_LAYOUT)/scan_chains.txt SPARE_USED=$(R21_SPARE_USE) \
+  OWN_CHECKS_EXTRA="spare-check r21-mask-compare"
+
+r21-finish:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	sed -n '/^Stage figures/,/^End of stage figures/p' $(ORFS_LOGS)/6_report.log > $(LAYOUT_DIR)/final_figures.txt
+	$(call clock_report,6_final.odb,6_final.sdc,$(ORFS_RESULTS)/6_final.spef,$(LAYOUT_DIR)/final_clocks.txt)
+
+r21: $(R21_LAYOUT)/final.gds
+
+r21-handoff: r21 r21-synth
+	$(MAKE) --no-print-directory handoff CHECK_ONLY=1 $(R21_VARIABLES)
+
+r21-own-checks: r21 r21-synth
+	$(MAKE) --no-print-directory own-checks CHECK_ONLY=1 $(R21_VARIABLES)
+
+# Release 2.0's GDS against release 2.1's, layer by layer: only the
+# masks of a metal-only fix may differ.
+R21_MASKS = V1 V2 V3 V4 V5 V6 M2 M3 M4 M5 M6 M7
+
+r21-mask-compare:
+	$(MAKE) --no-print-directory mask-compare MASK_BEFORE=$(R2_FINAL_GDS) MASK_AFTER=$(R21_LAYOUT)/final.gds \
+	  MASK_ALLOWED="$(R21_MASKS)" MASK_REPORT=$(R21_DIR)/checks/mask_compare.txt
+
+r21-signoff-run: r21 r21-synth
+	signoff run signoff/$(DESIGN_NAME)_r21.toml -j $(SIGNOFF_JOBS) --record --out build/signoff_r21 2>&1 \
+	  | tee build/signoff_r21.log
+
+r21-release-run: r21 r21-synth
+	signoff run signoff/$(DESIGN_NAME)_r21.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_r21_release 2>&1 \
+	  | tee build/signoff_r21_release.log
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
