@@ -291,3 +291,55 @@ N3    ``make signoff`` of four builds      medium  Each configuration has one re
       after all runs came to 347 to 356            run when its run ends, in the slot   times, own checks pass,
       minutes against 360.                         that it frees.                       272 minutes, peak 35.4 GB
 ====  ===================================  ======  ===================================  ========================
+
+7 Release 2.1 review
+====================
+
+The plan of release 2.1 (the decode cause as a metal-only ECO on
+release 2.0's spares, specification section 15) was reviewed against
+the requirements, the plan and the records of releases 1.1 and 2.0. The
+following table lists its findings.
+
+====  ===================================  ======  ===================================  ========================
+ID    Failing case                         Sev.    Fix                                  Covered by
+====  ===================================  ======  ===================================  ========================
+D1    Copying each changed register's      high    A netlist patch on release 2.0's     the estimate against the
+      fan-in back to registers, ports and          final netlist taps the nets that     used spares
+      macros, as release 1.1 did (1,381            already carry status_code's write    (specification section
+      gates for 224 register inputs),              enable and next value, the state,    15.5); equivalence of
+      rebuilds the Huffman check (about            the MQ flags, arith_failed, the      the patched netlist
+      28 gates) and the series window              reset and the status load, and ORs   (``make r21-equiv``)
+      (well over 100 cells) against a              the cause into out_tdata[40..42] at
+      budget of about 40 gates.                    the status load. The patch of about
+                                                   30 cells is proved equal to the
+                                                   patched RTL before routing.
+D2    By the kit's SS tables the x1        medium  Nets driven by an x1 spare, and      sign-off's electrical
+      spares (INVx1, NAND2x1, NOR2x1,              long taps on existing nets, are      check on cdec_slice_r21
+      AOI22x1, OAI22x1, XOR2x1, SDFHx1)            held to about 25 um. Longer ones
+      reach 75 ps at 26 to 32 um of wire.          are driven by a group's BUFx2 or
+      At two grid pitches (35 um) they             INVx2 (about 67 um), counted in the
+      give 81.6 to 91.7 ps, and no driver          estimate.
+      may be resized.
+D3    The leaf nearest the byte 5 logic    medium  The three flip-flops take the        +test=errors (causes
+      is the output register's gated               free-running leaf that clocks        case) and +test=causes
+      leaf, which opens only on loads,             status_code, with their enable and   of the release 2.1
+      and no DECODE write falls in a load          reset in the D logic.                bench; equivalence; the
+      cycle, so the cause never loads. A                                                clock figures of the
+      spare clock gate adds 34.2 ps at SS                                               release 2.1 build
+      to a clk_core insertion of 340.0 ps
+      against 350 ps.
+D4    A clk_core spare stitched among the  low     The flip-flops join chain 4, a       shift-mode hold in
+      clk_host flip-flops at the head of           clk_core chain, ahead of             sign-off; the scan shift
+      chain 15 has no lockup latch. At FF          status_code[0]. The new links are    simulation of release
+      clk_core sinks arrive at least 43.6          timed in shift mode at FF, and the   2.1
+      ps after clk_host sinks and                  chain's length (1,708) and parity
+      clock-to-QN is 30.9 to 39.2 ps, so           are written again.
+      shift hold fails by 12 to 33 ps.
+D5    By run 32's times, release 2.1       low     Release 2.1's sign-off runs in the   the measured times of
+      after release 2.0 in the second              slot of release 1.0 and the 938      the whole ``make
+      slot ends at 22,430 s (6 h 14 min)           grade, after the grade's run, and    signoff`` with five
+      before its own build, beyond one             ends near 19,534 s (5 h 26 min)      configurations
+      working session. Run 32 leaves 4.6           plus the fix's build and the GDS
+      GB below 40 GB, no room for a third          comparisons. At most two runs go
+      run.                                         side by side.
+====  ===================================  ======  ===================================  ========================

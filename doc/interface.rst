@@ -549,7 +549,8 @@ Byte       Field
            since core reset, from 0
 2 to 3     records sent in this slice
 4          code
-5 to 7     zero
+5          decode cause: the check that ended a DECODE slice, else 0
+6 to 7     zero
 8 to 11    record_counter, low 32 bits (0 when not parsed)
 12 to 15   bases: the sum of RL over the records that bytes 2 to 3 count
 16 to 31   zero
@@ -578,6 +579,39 @@ Code   Name        Meaning
 9      CORE_RESET  aborted by a core reset
 10     PROTOCOL    a packet out of order was discarded
 ====== =========== ========================================================
+
+Byte 5 names the check that ended a slice with code DECODE. It takes
+the values in the following table. Cause values 5 to 7 are never sent.
+
+====== =========== ========================================================
+Cause  Name        Check that ended the slice
+====== =========== ========================================================
+0      NONE        none, on every beat whose code is not DECODE
+1      HUFFMAN     a Huffman-coded field is out of range or not in the
+                   code, found while the record's fields are read
+2      ARITH       the arithmetic stream ran out before the record's MQ
+                   value
+3      SERIES      a record's bytes lie past the end of a series block,
+                   or are missing from a lane
+4      TRAIL       a lane's trailing check at the end of the slice failed
+====== =========== ========================================================
+
+The cause is written in the same cycle in which the code byte becomes
+DECODE, and it returns to 0 when the next slice is taken, so a status
+beat never carries the cause of another slice. The Huffman check, the
+checks at a record's header and the trailing check are made at three
+different steps of the slice, so checks of different steps never meet
+in one cycle. The arithmetic and series checks are both made at a
+record's header, and the arithmetic check comes first: a record that
+fails both gives 2.
+
+Byte 5 is 0 on every other status beat: OK, the raw codes 1 to 6,
+PROTOCOL, HOST_RESET and CORE_RESET. This includes the status beats
+that are sent again after a host reset. A DECODE status beat that a
+reset removes before it is accepted on m_axis is replaced by a
+HOST_RESET or CORE_RESET beat, which carries 0, so the cause of that
+slice is not reported. The field is new in release 2.1, and releases 1.0, 1.1 and
+2.0 send 0 in byte 5 of every status beat.
 
 6 Order where requests meet
 ===========================

@@ -452,6 +452,12 @@ the sum never exceeds 2,048 (2^11) and 12 bits hold it. Bits 12 to 31
 of the field are 0 in this design. The field is 32 bits wide so that a
 derivative with larger blocks keeps the layout.
 
+Release 2.1 adds the decode cause in byte 5 of a DECODE status beat
+(cdec_slice interface datasheet, section 5.4). Only the assembler's
+normal status beat carries it, from the register of section 15.2, so
+every HOST_RESET and CORE_RESET beat has 0 there. Releases 1.0, 1.1 and
+2.0 send 0 in byte 5.
+
 5 Decode loops
 ==============
 
@@ -824,7 +830,8 @@ flip-flop after it takes the value of the same shift cycle for any clock
 skew below half a period. The latch does not invert. It is placed next
 to that first clk_core flip-flop. Chains 0 to 14 hold clk_core
 flip-flops only. Every chain takes an equal share of the scan
-flip-flops, so the lengths differ by one at most.
+flip-flops, so the lengths differ by one at most. Release 2.1 adds
+three flip-flops to chain 4 (section 15.4).
 
 Both clocks are pulsed in phase at 100 MHz in shift mode, and the link
 through the latch is timed there at both corners. In functional mode
@@ -1295,16 +1302,20 @@ uses the spares as follows:
   from the tie net at V1 and wired to the logic, and its output drives
   the changed net.
 - A new register takes a spare scan flip-flop. Its clock comes from a
-  nearby leaf net of its domain's clock tree, its reset is folded into
-  the D logic (no scan flip-flop of the kit has an asynchronous reset),
-  and it is stitched into the nearest chain between two flip-flops of
-  that chain. SDFHx1 has only QN, so the chain's inversion count changes
-  and the scan patterns must follow.
+  leaf net of its domain's clock tree that is free-running or whose
+  gate opens in every cycle in which the register loads. Its reset is
+  folded into the D logic (no scan flip-flop of the kit has an
+  asynchronous reset). It is stitched into the nearest chain between
+  two flip-flops of its own clock domain, so a clk_core register never
+  joins the clk_host flip-flops ahead of chain 15's lockup latch.
+  SDFHx1 has only QN, so the chain's inversion count changes and the
+  scan patterns must follow.
 - A new clock gate takes the spare ICG. Its clock comes from a leaf net
   of the domain, its test enable from scan_en or test_mode as for the
   other gates, and its output clocks the new or moved registers.
 
-A fix is then timed, checked and signed off as a new release.
+A fix is then timed, checked and signed off as a new release. Release
+2.1 is the first such fix (section 15).
 
 14.7 Power
 ----------
@@ -1343,3 +1354,195 @@ IR drop                          0.74%                0.85%
 synthesized cells                86,707               86,901
 spare cells                      none                 1,802 (230.3 um2)
 ===============================  ===================  ===================
+
+15 Release 2.1
+==============
+
+Release 2.1 reports which check ended a slice with code DECODE, in byte
+5 of the slice's status beat (cdec_slice interface datasheet, section
+5.4), so that a host can tell a corrupt Huffman-coded field from a short
+block. It is made as a metal-only fix (section 14.6) on release 2.0's
+routed database, with only the spare cells that release 2.0 placed, so
+every base layer of release 2.0 is kept. Releases 1.0, 1.1 and 2.0 and
+the 938 grade are unchanged and are built from the same checkout.
+
+15.1 Sources
+------------
+
+The release 2.1 patches of the RTL, the reference model and the bench
+(``r21/``) are applied after those of release 1.1 (``eco/``) and release
+2.0 (``r2/``), to copies of the sources in ``build/r21/``. The sources in
+``rtl/``, ``eco/`` and ``r2/`` stay as they are. The RTL patch adds the
+register of section 15.2 and sends it in byte 5 of the status beat. The
+model patch gives every status beat its cause, and the patched model
+writes the cases again. The bench patch adds cases that end a slice by
+each of the four checks and by none, and checks byte 5 of every status
+beat against the model. The locked bench is not changed. Equivalence,
+coverage and mutants take the patched RTL as their reference.
+
+15.2 Decode cause register
+--------------------------
+
+The assembler holds the cause of the slice in progress in decode_cause,
+a register of 3 flip-flops beside status_code. It is cleared by the
+core reset and at the slice take, when status_code is loaded from the
+slice, and it is written in exactly the cycles in which status_code is
+written. The following table gives each write.
+
+===========  =============================================  ============  ============
+State        Condition of the write                         status_code   decode_cause
+===========  =============================================  ============  ============
+any          core reset                                     OK (0)        0
+S_IDLE       slice taken                                    slice's code  0
+S_HUFF_WAIT  Huffman response bad                           DECODE (7)    1 (HUFFMAN)
+S_HEADER     arithmetic stream out, with no MQ value held   DECODE (7)    2 (ARITH)
+             or offered
+S_HEADER     arithmetic check passed, and the record lies   DECODE (7)    3 (SERIES)
+             past a series block's end or has bytes
+             missing from a lane
+S_TRAIL      quality lane's trailing check, a lane failed   DECODE (7)    4 (TRAIL)
+S_TRAIL      quality lane's trailing check, no lane failed  OK (0)        0
+===========  =============================================  ============  ============
+
+The Huffman check, the header checks and the trailing check sit in
+three different states of the slice sequence, so no two of them write
+in one cycle. In S_HEADER the arithmetic check is tested first, so a
+record that fails both header checks gives 2. Three flip-flops hold the
+values 0 to 4, and 5 to 7 never occur.
+
+The register is read only when the assembler loads a slice's own status
+beat, where it fills byte 5. The HOST_RESET beats of the abort walk and
+of the open-slice entries, and the CORE_RESET beat of the output stage,
+are built from other registers and carry 0 in byte 5.
+
+15.3 Metal-only fix
+-------------------
+
+Release 2.1 keeps every cell of release 2.0. The fix uses only the
+spare cells that release 2.0 placed, and no cell is added, removed,
+moved, resized or renamed, fill included. Each used spare keeps its name
+(spare_g103_sdff_1), and the map of used spares (``r21/spare_use.csv``)
+gives the function and the nets of each. Wiring may change only on the
+layers of the following table.
+
+=========================  =======================
+Layers                     In release 2.1
+=========================  =======================
+up to M1, V0 included      unchanged
+V1 to V6, M2 to M7         wiring may change
+V7, M8, V8, M9, V9         unchanged
+=========================  =======================
+
+The fix is a netlist patch against release 2.0's final netlist. It takes
+nets that the netlist already has, because copying each changed
+register's cone back to registers, ports and macros, as release 1.1 did,
+would rebuild the Huffman check and the series window in well over 100
+cells. The nets taken are:
+
+- the write enable of status_code and its next value,
+- the state register,
+- mq_valid, mq_have and arith_failed,
+- the assembler's core reset,
+- the status load and the next values of out_tdata[40] to out_tdata[42].
+
+The cause is ORed into out_tdata[40..42] when the status load is
+asserted, and the three flip-flops of the output register take the new
+next values. The patched netlist is proved equal to the patched RTL by
+the equivalence check before any routing.
+
+An x1 spare reaches the 75 ps transition limit of a data net at about
+26 to 32 um of wire at the slow corner, and no existing driver may be
+resized. A net driven by an x1 spare, or a long tap on an existing net,
+is therefore held to about 25 um. A longer net is driven by a group's
+BUFx2 or INVx2, which reaches about 67 um.
+
+The rules allow wiring up to M7, but the fix's nets are routed on M2 to
+M4 (V1 to V3) first, with the wiring of every other net held, so that
+few masks change. A mask comparison then XORs release 2.0's GDS with
+release 2.1's layer by layer. The XOR of every layer outside V1 to V6
+and M2 to M7 must be empty, and the comparison prints the layers that
+differ, which shows whether other nets' wiring moved on M5 to M7. Timing is repaired
+with spares only, and a miss that spares can't fix stands in
+``signoff/pending`` with its figure.
+
+15.4 Clock and scan of the new flip-flops
+-----------------------------------------
+
+decode_cause takes three spare scan flip-flops (SDFHx1, with output QN
+only). They are clocked from clknet_leaf_299_clk_core, the free-running
+clk_core leaf that clocks status_code, and their enable and reset are in
+the D logic, as for status_code (section 10). A gated leaf would never
+load them, because the output register's gate, the nearest one, opens
+only on loads and no DECODE write falls in a load cycle. A spare clock
+gate would add about 34 ps at the slow corner to the clk_core insertion
+of 340.0 ps, which would then exceed the limit of 350 ps.
+
+The three flip-flops are stitched into chain 4, a clk_core chain, ahead
+of status_code[0], in the order of the following table. Their scan
+enable is that of status_code.
+
+=================  ===============  ==============================  =================
+Spare              Bit              Scan input from                 Scan output to
+=================  ===============  ==============================  =================
+spare_g103_sdff_1  decode_cause[0]  the former scan input of        spare_g38_sdff_2
+                                    status_code[0]
+spare_g38_sdff_2   decode_cause[1]  spare_g103_sdff_1               spare_g103_sdff_2
+spare_g103_sdff_2  decode_cause[2]  spare_g38_sdff_2                status_code[0]
+=================  ===============  ==============================  =================
+
+They never join the clk_host flip-flops at the head of chain 15. A
+clk_core flip-flop there needs a lockup latch for shift-mode hold, and
+the spare mix has no latch. Chain 4 grows from 1,705 to 1,708 flip-flops,
+against a mean of 1,705.75 over the 16 chains. Its length becomes even,
+so the chain no longer inverts and scan_out[4] shows the pattern as
+shifted in. The chain list is written again with the new length, and
+the new links are timed in shift mode at the fast corner. Every spare
+that the fix leaves unused keeps its inputs tied.
+
+15.5 Estimate
+-------------
+
+.. estimate of gates, flip-flops, spares, nets, wire lengths and masks
+
+15.6 Sign-off configuration
+---------------------------
+
+Release 2.1 is signed off as the configuration cdec_slice_r21, whose
+files the following table lists. The top module, clocks, modes and ports
+keep the names of release 2.0.
+
+==================  ==========================================================
+Item                cdec_slice_r21
+==================  ==========================================================
+configuration       ``signoff/cdec_slice_r21.toml``, which includes the locked
+                    limits file ``signoff/cdec_slice.limits.toml``
+design description  ``designs/cdec_slice_r21.json``, clk_core at 1.176 ns
+build folder        ``build/r21/``
+make targets        ``make r21-*``
+==================  ==========================================================
+
+Its [frozen] table starts from release 2.0's final DEF. The following
+table gives what it keeps and its goals.
+
+==========================  ======================================================
+Entry                       Rule
+==========================  ======================================================
+ports, pins, pin_order      kept
+outline, placement          kept
+base_layers                 kept
+clock_tree                  kept, with the three sinks of section 15.4 under
+                            except, because the cause must load on the
+                            free-running leaf of status_code
+layers                      M1, V7, M8, V8 and M9 kept
+cells_added, cells_removed  goal, at most 0 each
+cells_moved, cells_resized  goal, at most 0 each
+nets_rerouted               goal, at most twice the estimate of section 15.5
+==========================  ======================================================
+
+The own checks of the build add the mask comparison of section 15.3 and
+a spare check that reads the map of used spares. Each used spare must be
+connected as the map says, and every other spare must still be tied and
+unclocked. ``make signoff`` builds release 2.1 after release 2.0 and runs
+its sign-off in the slot of release 1.0 and the 938 grade, after the
+grade's run, so that at most two runs go side by side and the whole run
+fits one working session.
