@@ -720,7 +720,7 @@ R2_VARIABLES = \
   OWN_CHECKS_EXTRA=spare-check \
   $(R2_TOOL_VARIABLES)
 
-.PHONY: r2 r2-sources r2-signoff-run r2-release-run r2-record-pictures r2-rtl-equiv $(addprefix r2-,$(G938_GOALS) spare-check)
+.PHONY: r2 r2-sources r2-signoff-run r2-release-run r2-record-pictures r2-rtl-equiv $(addprefix r2-,$(G938_GOALS) spare-check spare-check-fault)
 
 ifeq ($(CHECK_ONLY),)
 
@@ -741,7 +741,7 @@ endif
 r2: r2-gds
 
 # Each goal of the release, on release 2.0: r2-place, r2-gds and so on.
-$(addprefix r2-,$(G938_GOALS) spare-check): r2-%: r2-sources
+$(addprefix r2-,$(G938_GOALS) spare-check spare-check-fault): r2-%: r2-sources
 	$(MAKE) --no-print-directory $* $(R2_VARIABLES) -o $(GRADE_TCL) -o $(GRADE_MK)
 
 r2-signoff-run: r2-gds

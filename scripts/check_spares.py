@@ -130,6 +130,28 @@ def read_def(path):
     return design
 
 
+def read_used(path):
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#") or line.startswith("spare,"):
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != 5 or not all(fields):
+            raise ValueError(f"used map line without five fields: {line}")
+        spare, cell, function, pin, net = fields
+        entry = used.setdefault(spare, {"cell": cell, "function": function, "pins": {}})
+        if (entry["cell"], entry["function"]) != (cell, function):
+            raise ValueError(f"used map gives {spare} two cells or functions")
+        if pin in entry["pins"]:
+            raise ValueError(f"used map lists {spare}/{pin} twice")
+        entry["pins"][pin] = unescape(net)
+    return used
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def read_map(path):
     groups = []
     for line in Path(path).read_text().splitlines():
@@ -153,10 +175,12 @@ def main():
     parser.add_argument("--map", required=True, help="the committed spare map")
     parser.add_argument("--chains", required=True, help="the stitching report of the scan chains")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--used", help="spares that a metal fix uses, one row per pin")
     options = parser.parse_args()
 
     failures = []
     notes = []
+    details = []
 
     def check(ok, text):
         (notes if ok else failures).append(text)
@@ -166,6 +190,7 @@ def main():
         design = read_def(options.def_file)
         groups = read_map(options.map)
         chain_text = Path(options.chains).read_text()
+        used = read_used(options.used) if options.used else {}
         dbu = design["dbu"]
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL  inputs unreadable: {error}")
@@ -286,7 +311,7 @@ def main():
     tied = []
     open_outputs = []
     for name, (number, kind) in spares.items():
-        if name not in components:
+        if name not in components or name in used:
             continue
         tie = f"spare_g{number}_tie_low"
         for pin, info in macros[masters[kind]]["pins"].items():
@@ -328,11 +353,51 @@ def main():
             if component and inst not in spares and CLOCKED.match(component[0]) and pin in ("CLK", "CLKN"):
                 clock_nets.add(net)
                 break
-    clocked = sorted(f"{inst}/{pin}" for (inst, pin), net in pin_net.items() if net in clock_nets)
-    check(not clocked, f"spare pins on clock nets: {len(clocked)} of {len(clock_nets)} clock nets"
+    clocked = sorted(f"{inst}/{pin}" for (inst, pin), net in pin_net.items()
+                     if net in clock_nets and inst not in used)
+    apart = f", apart from {len(used)} used" if used else ""
+    check(not clocked, f"spare pins on clock nets: {len(clocked)} of {len(clock_nets)} clock nets{apart}"
           + (f", such as {clocked[0]}" if clocked else ""))
-    listed = sorted(set(re.findall(r"\bspare_g\d+_\w+", chain_text)))
-    check(not listed, f"spares in the scan chain list: {len(listed)}" + (f", such as {listed[0]}" if listed else ""))
+    listed = sorted(set(re.findall(r"\bspare_g\d+_\w+", chain_text)) - set(used))
+    check(not listed, f"spares in the scan chain list: {len(listed)}{apart}"
+          + (f", such as {listed[0]}" if listed else ""))
+
+    # Spares that a metal fix uses
+    if options.used:
+        unplanned = []
+        wrong = []
+        for name, entry in sorted(used.items()):
+            component = components.get(name)
+            if name not in spares or component is None:
+                unplanned.append(f"{name} is not a placed spare of the map")
+                continue
+            if component[0] != entry["cell"]:
+                unplanned.append(f"{name} is a {component[0]}, the used map says {entry['cell']}")
+                continue
+            tie = f"spare_g{spares[name][0]}_tie_low"
+            for pin, info in macros[component[0]]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                net = unescape(net) if net else None
+                if pin in entry["pins"]:
+                    if net != entry["pins"][pin]:
+                        wrong.append(f"{name}/{pin} on {net or 'no net'}, the used map says {entry['pins'][pin]}")
+                elif net == tie:
+                    wrong.append(f"{name}/{pin} is still on its tie net and not in the used map")
+                elif net is not None:
+                    wrong.append(f"{name}/{pin} on {net}, not in the used map")
+                elif info["direction"] == "INPUT":
+                    wrong.append(f"{name}/{pin} is an open input, not in the used map")
+            unknown = sorted(set(entry["pins"]) - set(macros[component[0]]["pins"]))
+            if unknown:
+                wrong.append(f"{name} has no pin {', '.join(unknown)}")
+        pin_count = sum(len(entry["pins"]) for entry in used.values())
+        check(not unplanned, f"used spares placed and of the cell that the used map names: {len(used)} spares, "
+              f"{len(unplanned)} misses" + (f", such as {unplanned[0]}" if unplanned else ""))
+        check(not wrong, f"used spares connected as the used map says: {pin_count} pins, {len(wrong)} misses"
+              + (f", such as {wrong[0]}" if wrong else ""))
+        details.extend(wrong[1:])
 
     # Area and share of the placed cells
     logic_area = sum(area(c[0]) for name, c in components.items()
@@ -353,6 +418,8 @@ def main():
         print(f"ok    {text}")
     for text in failures:
         print(f"FAIL  {text}")
+    for text in details:
+        print(f"      {text}")
     print(f"check_spares: {len(failures)} failures")
     return 1 if failures else 0
 
