@@ -192,3 +192,40 @@ r2-spare-map: r2-global_place
 	  grep -v '^#' $(SPARE_BUILT_MAP); } > $(SPARE_MAP)
 	python3 scripts/spare_map_table.py --map $(SPARE_MAP) --out doc/spare_map_table.rst
 
+# ----------------------------------------------------------------------
+# Masks of a metal-only fix
+# ----------------------------------------------------------------------
+
+.PHONY: mask-compare mask-compare-fault
+
+# Release 2.1 may change the vias and metals from V1 to M7 alone. Both
+# GDS files are taken as they are, so no layout rule runs from here.
+MASK_BEFORE  ?= build/r2/layout/final.gds
+MASK_AFTER   ?= build/r21/layout/final.gds
+MASK_ALLOWED ?= V1 V2 V3 V4 V5 V6 M2 M3 M4 M5 M6 M7
+MASK_REPORT  ?= build/r21/checks/mask_compare.txt
+MASK_TECH     = $(KIT_DIR)/KLayout/asap7.lyt
+
+# Each worker holds about 0.7 GB, so one is the default beside the
+# sign-off runs.
+MASK_JOBS    ?= 1
+MASK_COMPARE  = python3 scripts/mask_compare.py --tech $(MASK_TECH) --threads $(NUM_THREADS) --jobs $(MASK_JOBS)
+
+mask-compare:
+	$(MASK_COMPARE) $(MASK_BEFORE) $(MASK_AFTER) --allowed $(MASK_ALLOWED) --report $(MASK_REPORT)
+
+# Planted fault: the base GDS with one cell moved by a site must fail
+# on base masks.
+MASK_FAULT_DIR = build/checks/mask_compare
+
+mask-compare-fault:
+	mkdir -p $(MASK_FAULT_DIR)
+	python3 tests/mask_compare/move_cell.py $(MASK_BEFORE) $(MASK_FAULT_DIR)/moved_cell.gds
+	status=0; \
+	$(MASK_COMPARE) $(MASK_BEFORE) $(MASK_FAULT_DIR)/moved_cell.gds --allowed $(MASK_ALLOWED) \
+	  --report $(MASK_FAULT_DIR)/moved_cell.txt || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^mask_compare: masks outside the allowed set changed:' $(MASK_FAULT_DIR)/moved_cell.txt; then \
+	  echo "mask-compare-fault: PASS, the moved cell fails the comparison"; \
+	else \
+	  echo "mask-compare-fault: FAIL, the moved cell was not found (status $$status)"; exit 1; \
+	fi
