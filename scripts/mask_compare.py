@@ -156,6 +156,8 @@ def main():
             info = layout.get_info(index)
             indexes[side][(info.layer, info.datatype)] = index
     layers = sorted(set(indexes[0]) | set(indexes[1]))
+    if not indexes[0] or not indexes[1]:
+        problems.append("a layout holds no layer")
     SIDES.update(layouts=((before, before_top, indexes[0]), (after, after_top, indexes[1])),
                  threads=options.threads, dbu=before.dbu)
 
