@@ -159,7 +159,8 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 # Chain lengths come from the stitching report, and together they must
 # hold every scan flop of the netlist. Spare flops (spare_ prefix) stand
 # outside the chains on purpose until a metal fix stitches one in, so
-# they are counted apart.
+# they are counted apart, except those that the fix's map of used spares
+# (SPARE_USED) names.
 scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
@@ -167,9 +168,11 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	  END { print total > "$(SCAN_DIR)/chained.txt" }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.hex
 	test "$$(wc -l < $(SCAN_DIR)/lengths.hex)" -eq 16
 	sed -e '' $(addprefix -f ,$(SCAN_NETLIST_EDIT)) $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
-	grep -E '^ *SDF[A-Za-z0-9_]+ ' $(SCAN_DIR)/netlist.v | grep -cvE '^ *SDF[A-Za-z0-9_]+ +spare_' \
-	  > $(SCAN_DIR)/scan_flops.txt
-	grep -cE '^ *SDF[A-Za-z0-9_]+ +spare_' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/spare_flops.txt || true
+	used=$$( $(if $(SPARE_USED),awk -F, '$$2 ~ /^SDF/ { print $$1 }' $(SPARE_USED) | sort -u | wc -l,echo 0) ); \
+	  plain=$$(grep -E '^ *SDF[A-Za-z0-9_]+ ' $(SCAN_DIR)/netlist.v | grep -cvE '^ *SDF[A-Za-z0-9_]+ +spare_'); \
+	  spares=$$(grep -cE '^ *SDF[A-Za-z0-9_]+ +spare_' $(SCAN_DIR)/netlist.v || true); \
+	  echo $$((plain + used)) > $(SCAN_DIR)/scan_flops.txt; \
+	  echo $$((spares - used)) > $(SCAN_DIR)/spare_flops.txt
 	echo "scan_shift: $$(cat $(SCAN_DIR)/scan_flops.txt) scan flops, $$(cat $(SCAN_DIR)/chained.txt) in chains," \
 	  "$$(cat $(SCAN_DIR)/spare_flops.txt) spare flops apart"
 	cmp -s $(SCAN_DIR)/scan_flops.txt $(SCAN_DIR)/chained.txt
@@ -178,3 +181,22 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	$(SIM_EXE) sim --top cdec_scan_shift_tb --seed 1 --threads $(NUM_THREADS) -nospecify \
 	  -f $(SCAN_DIR)/files.f +lengths=$(SCAN_DIR)/lengths.hex 2>&1 | tee $(SCAN_DIR)/sim.log
 	grep -q '^scan_shift: PASS' $(SCAN_DIR)/sim.log
+
+# ----------------------------------------------------------------------
+# Release 2.1 extra bench run
+# ----------------------------------------------------------------------
+
+# Resets at DECODE status beats (+test=causes) on release 2.1's patched
+# RTL. Sign-off runs it with coverage and mutants only, so CI runs it
+# here as well, with the files of the release's design file.
+R21_CAUSES_DIR = build/r21/checks/causes
+
+r21-causes: r21-sources
+	rm -rf $(R21_CAUSES_DIR)
+	mkdir -p $(R21_CAUSES_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	  designs/$(DESIGN_NAME)_r21.json > $(R21_CAUSES_DIR)/files.f
+	printf '%s\n' $(wildcard $(R21_SRC)/rtl/macro_models/*.sv) tests/models/ICGx1_ASAP7_75t_R.v >> $(R21_CAUSES_DIR)/files.f
+	$(SIM_EXE) sim --top cdec_slice_tb --seed 1 --threads $(NUM_THREADS) -f $(R21_CAUSES_DIR)/files.f \
+	  +test=causes +period_ns=1.176 2>&1 | tee $(R21_CAUSES_DIR)/sim.log
+	grep -q '^BENCH PASS' $(R21_CAUSES_DIR)/sim.log
