@@ -894,17 +894,17 @@ $(R21_LAYOUT)/final.def $(R21_LAYOUT)/final.gds &: $(R21_LAYOUT)/fixed.def
 	$(MAKE) --no-print-directory r21-finish $(R21_VARIABLES)
 	python3 scripts/clock_layers.py --def $(R21_RESULTS)/6_final.def --layers $(GRADE_CLOCK_TRUNK_LAYERS) \
 	  | tee $(R21_LAYOUT)/clock_layers.txt
-	awk -v chain=$(R21_CHAIN) -v added=$(R21_CHAIN_ADDED) '$$1 == chain && $$2 ~ /^clk_/ { $$3 += added } { print }' \
-	  $(R2_CHAINS) > $(R21_LAYOUT)/scan_chains.txt
+	awk -v added="$(R21_CHAIN_ADDED)" 'BEGIN { count = split(added, pair, " "); for (i = 1; i < count; i += 2) extra[pair[i]] = pair[i + 1] } \
+	  $$1 in extra && $$2 ~ /^clk_/ { $$3 += extra[$$1] } { print }' $(R2_CHAINS) > $(R21_LAYOUT)/scan_chains.txt
 	cp $(R21_RESULTS)/6_final.def $(R21_LAYOUT)/final.def
 	ln -sfn final.def $(R21_LAYOUT)/$(DESIGN_NAME)_placed.def
 	cp $(R21_RESULTS)/6_final.gds $(R21_LAYOUT)/final.gds
 
 endif
 
-# The scan chain that the fix's flops join, and how many it adds.
-R21_CHAIN       = 4
-R21_CHAIN_ADDED = 3
+# The scan chains that the fix's flops join, each with the count that it
+# adds.
+R21_CHAIN_ADDED = 4 1 6 2
 
 # The release's recipes on release 2.1's folders, with its built files
 # taken as they are.

@@ -5,7 +5,7 @@
 CI_FUNCTION_DIR = build/ci_function
 CI_RESULTS      = build/ci_results
 
-.PHONY: ci ci-model ci-function ci-function-eco ci-function-r2 ci-layout ci-layout-938 ci-layout-r2
+.PHONY: ci ci-model ci-function ci-function-eco ci-function-r2 ci-function-r21 ci-layout ci-layout-938 ci-layout-r2
 
 # The function checks and the layout steps share no files, so they run
 # side by side; each records its own outcome. The layout steps run
@@ -17,6 +17,7 @@ ci:
 	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory r2-sources
+	$(MAKE) --no-print-directory r21-sources && touch $(CI_RESULTS)/patches_r21.pass || touch $(CI_RESULTS)/patches_r21.fail
 	$(MAKE) --no-print-directory ci-function > $(CI_RESULTS)/function.log 2>&1 & \
 	  function_job=$$!; \
 	  $(MAKE) --no-print-directory ci-layout-938 > $(CI_RESULTS)/layout_938.log 2>&1 & \
@@ -26,10 +27,11 @@ ci:
 	  $(MAKE) --no-print-directory ci-layout; \
 	  $(MAKE) --no-print-directory ci-function-eco > $(CI_RESULTS)/function_eco.log 2>&1; \
 	  $(MAKE) --no-print-directory ci-function-r2 > $(CI_RESULTS)/function_r2.log 2>&1; \
+	  $(MAKE) --no-print-directory ci-function-r21 > $(CI_RESULTS)/function_r21.log 2>&1; \
 	  wait $$function_job; \
 	  wait $$grade_job; \
 	  wait $$r2_job; \
-	  cat $(CI_RESULTS)/function.log $(CI_RESULTS)/function_eco.log $(CI_RESULTS)/function_r2.log \
+	  cat $(CI_RESULTS)/function.log $(CI_RESULTS)/function_eco.log $(CI_RESULTS)/function_r2.log $(CI_RESULTS)/function_r21.log \
 	    $(CI_RESULTS)/layout_938.log $(CI_RESULTS)/layout_r2.log
 	python3 scripts/ci_summary.py $(CI_RESULTS)
 
@@ -60,6 +62,18 @@ ci-function-r2:
 	  && touch $(CI_RESULTS)/function_r2.pass || touch $(CI_RESULTS)/function_r2.fail
 	$(MAKE) --no-print-directory r2-rtl-equiv \
 	  && touch $(CI_RESULTS)/rtl_equiv_r2.pass || touch $(CI_RESULTS)/rtl_equiv_r2.fail
+
+# The bench of release 2.1 on its patched RTL, model and cases, which the
+# ci goal makes first, and its extra run of resets at DECODE status
+# beats, which sign-off's bench check leaves to coverage and mutants.
+CI_FUNCTION_R21_DIR = build/ci_function_r21
+
+ci-function-r21:
+	test -f $(R21_SRC)/sources.done \
+	  && signoff run signoff/$(DESIGN_NAME)_r21.toml --only lock,design,bench -j 6 --out $(CI_FUNCTION_R21_DIR) \
+	  && touch $(CI_RESULTS)/function_r21.pass || touch $(CI_RESULTS)/function_r21.fail
+	$(MAKE) --no-print-directory r21-causes \
+	  && touch $(CI_RESULTS)/causes_r21.pass || touch $(CI_RESULTS)/causes_r21.fail
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow && touch $(CI_RESULTS)/layout.pass || touch $(CI_RESULTS)/layout.fail

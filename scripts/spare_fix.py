@@ -6,6 +6,7 @@
 import argparse
 import csv
 import math
+import random
 import re
 import sys
 from collections import defaultdict
@@ -27,7 +28,16 @@ SPARE_CELLS = {
     "sdff":  "SDFHx1_ASAP7_75t_L",
 }
 OUTPUT_PINS = {"Y", "QN"}
-TAP_WEIGHT = 3.0
+
+# Drive reach of finding D2: a net of an x1 spare and a tap on a weak
+# driver are held to these lengths, in um; stronger kinds go further.
+WEAK_NET_UM   = 15.0
+WEAK_TAP_UM   = 10.0
+WEAK_DRIVER   = re.compile(r"x(1|p[0-9]+)_ASAP7|^OA331x1|^AO33x1")
+STRONG_KINDS  = {"inv2", "buf"}
+STRONG_NET_UM = 30.0
+RESTARTS      = 6
+ANNEAL_STEPS  = 20000
 NEW_NET = "cause_"
 
 # ----------------------------------------------------------------------
@@ -38,6 +48,7 @@ NEW_NET = "cause_"
 class Fix:
     def __init__(self, path):
         self.gates = {}
+        self.groups = {}
         self.functions = {}
         self.rewires = []
         comment = ""
@@ -54,6 +65,9 @@ class Fix:
                 if kind not in SPARE_CELLS:
                     sys.exit(f"{path}:{number}: unknown spare kind {kind}")
                 pins = dict(word.split("=", 1) for word in words[3:])
+                group = pins.pop("group", None)
+                if group:
+                    self.groups[name] = int(group)
                 self.gates[name] = (kind, pins)
                 self.functions[name] = comment
             elif words[0] == "rewire" and len(words) == 4:
@@ -122,27 +136,41 @@ def assign(fix, netlist, places, spares, used_before):
     def place(cell):
         return places[cell][1:]
 
+    # A gate that the fix gives a group takes a spare of that group.
+    def allowed(name, spare):
+        return name not in fix.groups or spare.startswith(f"spare_g{fix.groups[name]}_")
+
     taps = defaultdict(list)
+    weak_taps = defaultdict(list)
     new_pins = defaultdict(list)
+    drivers = {}
     for name, (kind, pins) in fix.gates.items():
         for pin, net in pins.items():
             if net.startswith(NEW_NET):
                 new_pins[net].append(name)
+                if pin in OUTPUT_PINS:
+                    drivers[net] = kind
             else:
                 ends = list(netlist.loads.get(net, []))
                 if net in netlist.driver:
                     ends.append(netlist.driver[net])
                 points = [place(cell) for cell, _ in ends if cell in places and not cell.startswith("spare_")]
                 taps[name].append(points)
+                driver = netlist.driver.get(net, ("", ""))[0]
+                weak_taps[name].append(bool(WEAK_DRIVER.search(netlist.cells.get(driver, ""))))
     fixed_pins = defaultdict(list)
     for cell, pin, net in fix.rewires:
         fixed_pins[net].append(place(cell))
 
-    # A tap loads a driver that the fix may not resize, so its wire
-    # counts three times.
+    # Wire beyond the reach of a weak driver (finding D2) costs ten times.
     def gate_cost(name, chosen):
         x, y = place(chosen[name])
-        return TAP_WEIGHT * sum(min(abs(x - px) + abs(y - py) for px, py in points) for points in taps[name] if points)
+        total = 0.0
+        for points, weak in zip(taps[name], weak_taps[name]):
+            if points:
+                length = min(abs(x - px) + abs(y - py) for px, py in points)
+                total += length + (10.0 * max(0.0, length - WEAK_TAP_UM) if weak else 0.0)
+        return total
 
     def net_cost(net, chosen):
         points = [place(chosen[gate]) for gate in new_pins[net] if gate in chosen] + fixed_pins[net]
@@ -150,52 +178,122 @@ def assign(fix, netlist, places, spares, used_before):
             return 0.0
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        if drivers.get(net) not in STRONG_KINDS:
+            length += 10.0 * max(0.0, length - WEAK_NET_UM)
+        else:
+            length += 10.0 * max(0.0, length - STRONG_NET_UM)
+        return length
 
     def cost(chosen):
         return sum(gate_cost(name, chosen) for name in chosen) + sum(net_cost(net, chosen) for net in new_pins)
 
-    # first pass: nearest to the existing cells, gates with most taps first
+    def improve(chosen, free):
+        total = cost(chosen)
+        improved = True
+        while improved:
+            improved = False
+            for name in sorted(chosen):
+                kind = fix.gates[name][0]
+                here = place(chosen[name])
+                candidates = [spare for spare in free[kind] if allowed(name, spare)
+                              and abs(place(spare)[0] - here[0]) + abs(place(spare)[1] - here[1]) < 60.0]
+                others = [other for other in chosen if other != name and fix.gates[other][0] == kind
+                          and allowed(name, chosen[other]) and allowed(other, chosen[name])]
+                for spare in sorted(candidates):
+                    trial = dict(chosen)
+                    trial[name] = spare
+                    trial_cost = cost(trial)
+                    if trial_cost < total - 1e-6:
+                        free[kind].remove(spare)
+                        free[kind].append(chosen[name])
+                        chosen, total, improved = trial, trial_cost, True
+                        here = place(spare)
+                for other in sorted(others):
+                    trial = dict(chosen)
+                    trial[name], trial[other] = chosen[other], chosen[name]
+                    trial_cost = cost(trial)
+                    if trial_cost < total - 1e-6:
+                        chosen, total, improved = trial, trial_cost, True
+        return chosen, total
+
+    def anneal(chosen, free, seed):
+        rng = random.Random(seed)
+        total = cost(chosen)
+        names = sorted(chosen)
+        temperature = 20.0
+        for step in range(ANNEAL_STEPS):
+            name = rng.choice(names)
+            kind = fix.gates[name][0]
+            trial = dict(chosen)
+            others = [other for other in names if other != name and fix.gates[other][0] == kind]
+            here = place(chosen[name])
+            near = [spare for spare in free[kind]
+                    if abs(place(spare)[0] - here[0]) + abs(place(spare)[1] - here[1]) < 40.0]
+            if others and (not near or rng.random() < 0.3):
+                other = rng.choice(others)
+                trial[name], trial[other] = chosen[other], chosen[name]
+                moved = None
+            elif near:
+                moved = rng.choice(near)
+                trial[name] = moved
+            else:
+                continue
+            trial_cost = cost(trial)
+            if trial_cost < total or rng.random() < math.exp((total - trial_cost) / temperature):
+                if moved:
+                    free[kind].remove(moved)
+                    free[kind].append(chosen[name])
+                chosen, total = trial, trial_cost
+            temperature = max(0.05, temperature * 0.9995)
+        return chosen
+
+    # First pass, outward from the fixed cells: the gates that drive a
+    # rewired pin go first, then each gate whose nets reach gates already
+    # placed. Each takes the nearest free spare of its kind to the drivers
+    # of the existing nets that it taps, the rewired pins that it drives
+    # and the gates already placed beside it.
+    tap_drivers = defaultdict(list)
+    for name, (kind, pins) in fix.gates.items():
+        for pin, net in pins.items():
+            driver = netlist.driver.get(net, ("", ""))[0]
+            if not net.startswith(NEW_NET) and driver in places:
+                tap_drivers[name].append(place(driver))
+    rewired_pins = defaultdict(list)
+    for cell, pin, net in fix.rewires:
+        rewired_pins[net].append(place(cell))
+    drives_rewire = {name for name, (kind, pins) in fix.gates.items()
+                     if any(pins[pin] in rewired_pins for pin in pins if pin in OUTPUT_PINS)}
+
+    pool = {kind: list(names) for kind, names in free.items()}
     chosen = {}
-    order = sorted(fix.gates, key=lambda name: (-len(taps[name]), name))
-    for name in order:
+    while len(chosen) < len(fix.gates):
+        ready = []
+        for name, (kind, pins) in fix.gates.items():
+            if name in chosen:
+                continue
+            beside = [place(chosen[other]) for other in chosen
+                      if set(pins.values()) & set(fix.gates[other][1].values())]
+            fixed = [point for pin in pins if pin in OUTPUT_PINS for point in rewired_pins.get(pins[pin], [])]
+            if name in drives_rewire or beside:
+                ready.append((0 if name in drives_rewire else 1, -len(beside), name, fixed + beside))
+        if not ready:
+            ready = [(2, 0, name, []) for name in fix.gates if name not in chosen]
+        _, _, name, points = min(ready)
         kind = fix.gates[name][0]
-        points = [point for group in taps[name] for point in group[:1]] or \
-                 [place(chosen[other]) for other in chosen] or [(0.0, 0.0)]
+        points = points + tap_drivers[name]
+        if not points:
+            points = [(0.0, 0.0)]
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
-        if not free[kind]:
+        candidates = [spare for spare in pool[kind] if allowed(name, spare)]
+        if not candidates:
             sys.exit(f"no free spare of kind {kind} for {name}")
-        best = min(free[kind], key=lambda spare: (abs(place(spare)[0] - x) + abs(place(spare)[1] - y), spare))
-        free[kind].remove(best)
-        chosen[name] = best
-
-    # moves and swaps while they gain
-    total = cost(chosen)
-    improved = True
-    while improved:
-        improved = False
-        for name in sorted(chosen):
-            kind = fix.gates[name][0]
-            here = place(chosen[name])
-            candidates = [spare for spare in free[kind]
-                          if abs(place(spare)[0] - here[0]) + abs(place(spare)[1] - here[1]) < 60.0]
-            others = [other for other in chosen if other != name and fix.gates[other][0] == kind]
-            for spare in sorted(candidates):
-                trial = dict(chosen)
-                trial[name] = spare
-                trial_cost = cost(trial)
-                if trial_cost < total - 1e-6:
-                    free[kind].remove(spare)
-                    free[kind].append(chosen[name])
-                    chosen, total, improved = trial, trial_cost, True
-                    here = place(spare)
-            for other in sorted(others):
-                trial = dict(chosen)
-                trial[name], trial[other] = chosen[other], chosen[name]
-                trial_cost = cost(trial)
-                if trial_cost < total - 1e-6:
-                    chosen, total, improved = trial, trial_cost, True
+        nearest = min(candidates, key=lambda spare: (abs(place(spare)[0] - x) + abs(place(spare)[1] - y), spare))
+        pool[kind].remove(nearest)
+        chosen[name] = nearest
+    best = improve(chosen, pool)
+    chosen, total = best
     print(f"spare_fix: estimated wire of the fix {total:.1f} um")
     return chosen
 

@@ -129,3 +129,40 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 top      = "cdec_slice_tb"
 files    = ["build/r21/src/tb/cdec_slice_tb.sv"]
 plusargs = ["+test=test_mode", "+test=causes"]
+
+# ----------------------------------------------------------------------
+# Metal-only fix on release 2.0
+# ----------------------------------------------------------------------
+
+# Every base layer, cell and place of release 2.0 stays, and so do the
+# masks that a metal-only fix may not touch.
+[frozen]
+start  = "build/r2/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
+except = [
+  # spare flip-flops of the decode cause, new sinks of clknet_leaf_299_clk_core: 3
+  "spare_g103_sdff_1", "spare_g39_sdff_1", "spare_g104_sdff_2",
+]
+reason = "clock_tree: the three spare scan flip-flops of the decode cause are new sinks of the free-running clk_core leaf that clocks status_code; a gated leaf opens only on loads and would never load them, and a spare clock gate would add about 34 ps at SS to a clk_core insertion of 340.0 ps against 350"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Twice the estimate of nets that the fix reroutes (specification 15.5)
+[[goal]]
+figure = "nets_rerouted"
+max    = 110
