@@ -51,13 +51,15 @@ EQUIV_LIBRARIES = [$(subst $(checks_space),$(checks_comma)$(checks_space),$(fore
 # Scan is held off and the scan outputs are left out of both designs.
 # With two clocks the glitch rule is off. An x of the RTL (reads past
 # the end of a table) lets the netlist take any value there.
-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --threads $(NUM_THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  2>&1 | tee $(EQUIV_DIR)/ref.log
-	sed -e '' $(addprefix -f ,$(EQUIV_NETLIST_EDIT)) $(PLACED_NETLIST) > $(EQUIV_DIR)/netlist_scan.v
+	sed -e '' $(addprefix -f ,$(EQUIV_NETLIST_EDIT)) $(EQUIV_NETLIST) > $(EQUIV_DIR)/netlist_scan.v
 	python3 scripts/drop_output.py --port scan_out $(EQUIV_DIR)/netlist_scan.v $(EQUIV_DIR)/in/netlist.v
 	rm -f $(EQUIV_DIR)/netlist_scan.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -88,7 +90,7 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	cd "$$(realpath $(EQUIV_DIR))" && start=$$SECONDS && \
 	  $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log && \
 	  grep -q 'Verdict: EQUIVALENT (exit 0)' run.log && \
-	  echo "equivalence: placed netlist proved equal to the RTL in $$((SECONDS - start)) s"
+	  echo "equivalence: $(notdir $(EQUIV_NETLIST)) proved equal to the RTL in $$((SECONDS - start)) s"
 
 # ----------------------------------------------------------------------
 # Cell models for gate-level simulation
