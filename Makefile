@@ -818,12 +818,16 @@ endif
 R21_SYNTH_DIR = $(R21_DIR)/synth
 R21_NETLIST   = $(R21_SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: r21 r21-synth r21-fix r21-spare-use r21-handoff r21-own-checks r21-signoff-run r21-release-run \
+.PHONY: r21 r21-synth r21-equiv r21-fix r21-spare-use r21-handoff r21-own-checks r21-signoff-run r21-release-run \
         r21-mask-compare r21-record-pictures
 
 r21-synth: r21-sources $(GRADE_TCL)
 	$(MAKE) --no-print-directory synth RTL_DIR=$(R21_SRC)/rtl SYNTH_DIR=$(R21_SYNTH_DIR) \
 	  STAMP_DIR=$(R21_STAMPS) -o $(GRADE_TCL) -o $(GRADE_MK)
+
+ifneq ($(SYNTH_DIR),$(R21_SYNTH_DIR))
+$(R21_NETLIST): r21-synth
+endif
 
 # The fix starts from release 2.0's final database, netlist and DEF.
 R2_RESULTS    = $(abspath build/r2/flow/orfs)/results/asap7/$(DESIGN_NAME)/base
@@ -861,13 +865,42 @@ $(R21_STAMPS)/fix.hash: $(R2_FINAL_DEF) FORCE
 	$(call write_stamp,$(R2_FINAL_DEF) $(R2_RESULTS)/6_final.v $(R21_FIX) $(R21_SPARE_USE) scripts/spare_fix.py \
 	  scripts/def_fix.py flow/r21_route.tcl,$(R21_TOP_LAYER) $(R21_MARGIN_UM) $(PNR))
 
-# Connections, then the scratch layout, its route and the splice back
-# into release 2.0's DEF.
-$(R21_LAYOUT)/fixed.def: $(R21_STAMPS)/fix.hash
-	rm -rf $(R21_FIX_DIR) $(R21_LAYOUT)
-	mkdir -p $(R21_FIX_DIR) $(R21_LAYOUT)
+# Connections: the patched netlist and the patched DEF, still unrouted.
+$(R21_FIX_DIR)/patched.def: $(R21_STAMPS)/fix.hash
+	rm -rf $(R21_FIX_DIR) $(R21_LAYOUT) $(R21_EQUIV_DIR)
+	mkdir -p $(R21_FIX_DIR)
 	python3 scripts/spare_fix.py --fix $(R21_FIX) --netlist $(R2_RESULTS)/6_final.v --lef $(ECO_LEFS) \
 	  --used $(R21_SPARE_USE) --patched $(R21_FIX_DIR)/patched.v --edits $(R21_FIX_DIR)/edits.txt
+	python3 scripts/def_fix.py connect --def $(R2_FINAL_DEF) --edits $(R21_FIX_DIR)/edits.txt --out $@.new
+	mv $@.new $@
+
+# The patched netlist is proved equal to the patched RTL before any
+# routing, in two steps: the patched RTL's synthesis against the RTL by
+# the equivalence check, then the patched netlist against that
+# synthesis by sign-off's equivalence check. A proof of the final
+# netlist against the RTL in one step ends without an answer (tools
+# notes).
+R21_EQUIV_DIR = $(R21_DIR)/checks/equiv_patched
+
+$(R21_EQUIV_DIR).txt: $(R21_FIX_DIR)/patched.def $(R21_NETLIST)
+	rm -rf $(R21_EQUIV_DIR) $@
+	mkdir -p $(R21_DIR)/checks
+	$(MAKE) --no-print-directory equiv CHECK_ONLY=1 RTL_DIR=$(R21_SRC)/rtl SYNTH_DIR=$(R21_SYNTH_DIR) \
+	  SYNTH_NETLIST=$(R21_NETLIST) EQUIV_NETLIST=$(R21_NETLIST) CHECKS_DIR=$(R21_DIR)/checks
+	signoff run signoff/$(DESIGN_NAME)_r21.toml --only equiv -j $(NUM_THREADS) -D layout_def=$< \
+	  --out $(R21_EQUIV_DIR) > $(R21_EQUIV_DIR).log 2>&1 || true
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["equiv"]; \
+	  print("equivalence of the patched netlist before routing:", check["status"], check.get("seconds"), "s"); \
+	  sys.exit(check["status"] != "pass")' $(R21_EQUIV_DIR)/report.json | tee $@.new
+	mv $@.new $@
+
+r21-equiv: $(R21_EQUIV_DIR).txt
+
+# The scratch layout, its route and the splice back into release 2.0's
+# DEF, after the proof.
+$(R21_LAYOUT)/fixed.def: $(R21_EQUIV_DIR).txt
+	rm -rf $(R21_LAYOUT)
+	mkdir -p $(R21_LAYOUT)
 	python3 scripts/def_fix.py scratch --def $(R2_FINAL_DEF) --edits $(R21_FIX_DIR)/edits.txt \
 	  --tech-lef $(R21_TECH_LEF) --margin $(R21_MARGIN_UM) --nets $(R21_FIX_DIR)/changed_nets.txt \
 	  --out $(R21_FIX_DIR)/scratch.def | tee $(R21_FIX_DIR)/scratch.log

@@ -12,6 +12,9 @@ router can route the changed nets but move nothing else.
 
 splice: takes the changed nets' new wiring from the routed scratch DEF
 into a copy of the original DEF. Every other line stays as it was.
+
+connect: the same copy with the changed nets' new connections and no
+wiring on them, for the equivalence proof before routing.
 """
 
 import argparse
@@ -329,13 +332,17 @@ def scratch(options):
 
 def splice(options):
     layout = Layout(options.def_path)
-    routed = Layout(options.routed)
+    routed = Layout(options.routed) if options.routed else None
     changed = apply_edits(layout, options.edits)
-    missing = [name for name in changed if name not in routed.nets]
+    missing = [name for name in changed if routed and name not in routed.nets]
     if missing:
         sys.exit(f"def_fix: changed nets missing from {options.routed}: {' '.join(missing)}")
     replacement = {}
     for name in changed:
+        if not routed:
+            _, _, own_properties, _ = split_net(layout.net_text(name)) if name in layout.nets else (0, 0, ["+ USE SIGNAL"], 0)
+            replacement[name] = write_net(name, changed[name], own_properties, "")
+            continue
         _, pins, properties, wiring = split_net(routed.net_text(name))
         if sorted(pins) != sorted(changed[name]):
             sys.exit(f"def_fix: connections of {name} differ in {options.routed}")
@@ -371,7 +378,7 @@ def splice(options):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("step", choices=["scratch", "splice"])
+    parser.add_argument("step", choices=["scratch", "splice", "connect"])
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF before the fix")
     parser.add_argument("--edits", required=True, help="'cell pin net' lines of the fix")
     parser.add_argument("--tech-lef", help="technology LEF (scratch)")
@@ -382,6 +389,9 @@ def main():
     options = parser.parse_args()
     if options.step == "scratch":
         scratch(options)
+    elif options.step == "connect":
+        options.routed = None
+        splice(options)
     else:
         splice(options)
 

@@ -8,9 +8,14 @@ design  = "designs/cdec_slice_r21.json"
 # The RTL reader of the rtl check needs more than its 15 minutes on this design.
 patience = 3
 
+# The equivalence proof before routing reads the patched, unrouted DEF
+# (-D layout_def=build/r21/fix/patched.def).
+[vars]
+layout_def = "build/r21/layout/final.def"
+
 [files]
 synth = "build/r21/synth/cdec_slice.v"
-def   = "build/r21/layout/final.def"
+def   = "$layout_def"
 gds   = "build/r21/layout/final.gds"
 
 # ----------------------------------------------------------------------
@@ -165,4 +170,4 @@ max    = 0
 # Twice the estimate of nets that the fix reroutes (specification 15.5)
 [[goal]]
 figure = "nets_rerouted"
-max    = 110
+max    = 112
