@@ -818,7 +818,7 @@ endif
 R21_SYNTH_DIR = $(R21_DIR)/synth
 R21_NETLIST   = $(R21_SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: r21 r21-synth r21-equiv r21-fix r21-spare-use r21-handoff r21-own-checks r21-signoff-run r21-release-run \
+.PHONY: r21 r21-synth r21-equiv r21-equiv-fault r21-wiring-fault r21-fix r21-spare-use r21-handoff r21-own-checks r21-signoff-run r21-release-run \
         r21-mask-compare r21-record-pictures
 
 r21-synth: r21-sources $(GRADE_TCL)
@@ -895,6 +895,34 @@ $(R21_EQUIV_DIR).txt: $(R21_FIX_DIR)/patched.def $(R21_NETLIST)
 	mv $@.new $@
 
 r21-equiv: $(R21_EQUIV_DIR).txt
+
+# Planted faults: a fix with a wrong tap must fail the proof, and a
+# spliced layout with a wire cut must fail the wiring check.
+R21_FAULT_DIR = $(R21_DIR)/faults
+
+r21-equiv-fault: $(R21_FIX_DIR)/patched.def $(R21_NETLIST)
+	rm -rf $(R21_FAULT_DIR)/equiv
+	mkdir -p $(R21_FAULT_DIR)/equiv
+	sed -f tests/r21_fix/value_n1_state0_inverted.sed $(R21_FIX) > $(R21_FAULT_DIR)/equiv/fix.txt
+	python3 scripts/spare_fix.py --fix $(R21_FAULT_DIR)/equiv/fix.txt --netlist $(R2_RESULTS)/6_final.v --lef $(ECO_LEFS) \
+	  --used $(R21_SPARE_USE) --edits $(R21_FAULT_DIR)/equiv/edits.txt
+	python3 scripts/def_fix.py connect --def $(R2_FINAL_DEF) --edits $(R21_FAULT_DIR)/equiv/edits.txt \
+	  --out $(R21_FAULT_DIR)/equiv/patched.def
+	signoff run signoff/$(DESIGN_NAME)_r21.toml --only equiv -j $(NUM_THREADS) -D layout_def=$(R21_FAULT_DIR)/equiv/patched.def \
+	  --out $(R21_FAULT_DIR)/equiv/signoff > $(R21_FAULT_DIR)/equiv/signoff.log 2>&1 || true
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["equiv"]; \
+	  print("planted fault, equivalence:", check["status"]); sys.exit(check["status"] != "fail")' \
+	  $(R21_FAULT_DIR)/equiv/signoff/report.json
+
+r21-wiring-fault: $(R21_LAYOUT)/fixed.def
+	rm -rf $(R21_FAULT_DIR)/wiring
+	mkdir -p $(R21_FAULT_DIR)/wiring
+	sed -f tests/r21_fix/wire_cut.sed $< > $(R21_FAULT_DIR)/wiring/fixed.def
+	! cmp -s $< $(R21_FAULT_DIR)/wiring/fixed.def
+	$(R21_PNR_ENV) DEF_FILE=$(R21_FAULT_DIR)/wiring/fixed.def CHECK_DRC=$(R21_FAULT_DIR)/wiring/check_drc.rpt \
+	  $(PNR_COMMAND) flow/r21_check.tcl > $(R21_FAULT_DIR)/wiring/check.log 2>&1 || true
+	grep '^Wiring faults: ' $(R21_FAULT_DIR)/wiring/check.log
+	! grep -q '^Wiring faults: 0$$' $(R21_FAULT_DIR)/wiring/check.log
 
 # The scratch layout, its route and the splice back into release 2.0's
 # DEF, after the proof.
