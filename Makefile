@@ -363,7 +363,7 @@ SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
 
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --kit $(KIT_DIR) --grade $(GRADE_MK) --netlist $(SYNTH_NETLIST) \
-	  --chains $(SCAN_CHAIN_LIST)
+	  --chains $(SCAN_CHAIN_LIST) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Synthesis, floorplan, global placement and legalization, then the
 # layout checks and the early sign-off run on the placed DEF. Keep-outs
@@ -904,8 +904,10 @@ r21-equiv-fault: $(R21_FIX_DIR)/patched.def $(R21_NETLIST)
 	rm -rf $(R21_FAULT_DIR)/equiv
 	mkdir -p $(R21_FAULT_DIR)/equiv
 	sed -f tests/r21_fix/value_n1_state0_inverted.sed $(R21_FIX) > $(R21_FAULT_DIR)/equiv/fix.txt
+	sed -f tests/r21_fix/value_n1_state0_inverted.sed $(R21_SPARE_USE) > $(R21_FAULT_DIR)/equiv/spare_use.csv
+	! cmp -s $(R21_SPARE_USE) $(R21_FAULT_DIR)/equiv/spare_use.csv
 	python3 scripts/spare_fix.py --fix $(R21_FAULT_DIR)/equiv/fix.txt --netlist $(R2_RESULTS)/6_final.v --lef $(ECO_LEFS) \
-	  --used $(R21_SPARE_USE) --edits $(R21_FAULT_DIR)/equiv/edits.txt
+	  --used $(R21_FAULT_DIR)/equiv/spare_use.csv --edits $(R21_FAULT_DIR)/equiv/edits.txt
 	python3 scripts/def_fix.py connect --def $(R2_FINAL_DEF) --edits $(R21_FAULT_DIR)/equiv/edits.txt \
 	  --out $(R21_FAULT_DIR)/equiv/patched.def
 	signoff run signoff/$(DESIGN_NAME)_r21.toml --only equiv -j $(NUM_THREADS) -D layout_def=$(R21_FAULT_DIR)/equiv/patched.def \

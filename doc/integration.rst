@@ -728,9 +728,119 @@ and the power layers M8 and M9 stay as they are, so the GDS layers of
 the base and the power grid must be equal by a layer XOR to release
 2.0's. A fix picks its cells from the nearest groups of the map. A new
 gate cuts a spare's inputs from its tie net and wires them to the
-logic. A new register takes a spare scan flip-flop with its clock from a
-nearby leaf net of its domain, its reset folded into its D logic and its
-place in the nearest chain, and a new clock gate takes the group's ICG
-with its test enable from scan_en or test_mode. The fixed layout is then
+logic. A new register takes a spare scan flip-flop with its clock from a leaf
+net of its domain that is free-running or open in every cycle in which
+it loads, its reset folded into its D logic and its place in a chain of
+its own clock domain, and a new clock gate takes the group's ICG with
+its test enable from scan_en or test_mode. The fixed layout is then
 timed, checked and signed off as a new release, with new chain lists and
 views.
+
+13 Release 2.1
+==============
+
+Release 2.1 sends the decode cause in byte 5 of a DECODE status beat
+(interface datasheet, section 5.4) and is otherwise release 2.0. It is a
+metal-only fix on release 2.0's routed layout with release 2.0's spare
+cells (cdec_slice specification, section 15): every cell, place and
+base layer of release 2.0 stays, and only the masks of section 13.1
+change. The chip team updates what the following table lists for
+release 2.1.
+
+======================  =========================================================
+Item                    Change for release 2.1
+======================  =========================================================
+function                byte 5 of a DECODE status beat holds the cause 1 to 4;
+                        every other byte and beat as release 2.0
+views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner,
+                        the SDC of each mode and the aged timing reports come
+                        from ``build/r21/handoff/`` (``make r21-handoff``), with
+                        a manifest that names the commit
+masks                   the ten of section 13.1; all other masks are release
+                        2.0's
+scan                    chains 4 and 6 each gain spare flip-flops (section
+                        13.3); the test patterns and chain lists are generated
+                        again from the release 2.1 netlist and
+                        ``build/r21/layout/scan_chains.txt``
+spare cells             29 of release 2.0's spares carry the fix (section
+                        13.2); the rest stay tied and unclocked
+======================  =========================================================
+
+13.1 Changed masks
+------------------
+
+The mask comparison (``make r21-mask-compare``) XORs release 2.0's GDS
+with release 2.1's layer by layer. The masks M2, M3, M4, M5 and M6 and
+the vias V1, V2, V3, V4 and V5 differ, and every other layer is the
+same, V0 and M1 included. The fix's nets are routed on M2 to M4 with
+V1 to V3. Four existing nets that the fix taps (net30288, a copy of
+mq_valid, net22977, a copy of the assembler's reset, net20429, the
+scan enable of status_code, and _088293_, the inverted status load)
+had part of their wire on M5 or M6 in release 2.0. They are routed
+again on M2 to M4, so that wire goes, and M5, M6, V4 and V5 change
+with it. No other net's wiring moved.
+
+13.2 Used spares
+----------------
+
+The following table gives each spare that the fix uses, with its
+function and the net that it drives. ``r21/spare_use.csv`` holds every
+pin and net, and the spare check of ``make r21-own-checks`` compares it
+with the final DEF.
+
+==================  =========  ==================================  ================
+Spare               Cell       Function                            Output net
+==================  =========  ==================================  ================
+spare_g39_aoi22_1   AOI22x1    bit 1 next value                    cause_next1
+spare_g39_buf_1     BUFx2      scan link, bit 1 to bit 2           cause_chain1
+spare_g39_inv1_2    INVx1      bit 1 held, inverted                cause_hold_n1
+spare_g39_nand2_1   NAND2x1    cause value, bit 0, inverted        cause_value_n0
+spare_g39_nand2_2   NAND2x1    cause value, bit 1, inverted        cause_value_n1
+spare_g39_nor2_1    NOR2x1     state[1], out of reset              cause_state1_run
+spare_g39_nor2_2    NOR2x1     bit 1 held                          cause_hold1
+spare_g39_oai22_1   OAI22x1    out_tdata[41] next value            cause_out1
+spare_g39_sdff_1    SDFHx1     decode_cause[1]                     cause_qn1
+spare_g103_aoi22_1  AOI22x1    bit 0 next value                    cause_next0
+spare_g103_buf_1    BUFx2      status_code write enable            cause_write
+spare_g103_inv2_1   INVx2      the same, inverted                  cause_write_n
+spare_g103_inv2_2   INVx2      cause bit 0                         cause_q0
+spare_g103_nand2_1  NAND2x1    bit 0 held, inverted                cause_hold_n0
+spare_g103_nand2_2  NAND2x1    cause value, bit 2, inverted        cause_value_n2
+spare_g103_nor2_1   NOR2x1     state[2], out of reset              cause_state2_run
+spare_g103_nor2_2   NOR2x1     arith_failed and state[0]           cause_arith_state0
+spare_g103_sdff_1   SDFHx1     decode_cause[0]                     cause_qn0
+spare_g104_aoi22_1  AOI22x1    bit 2 next value                    cause_next2
+spare_g104_buf_1    BUFx2      status load, inverted               cause_load_n
+spare_g104_inv1_1   INVx1      bit 2 held, inverted                cause_hold_n2
+spare_g104_inv1_2   INVx1      status load                         cause_load
+spare_g104_nand2_1  NAND2x1    status load and bit 0, inverted     cause_select_n0
+spare_g104_nand2_2  NAND2x1    out_tdata[40] next value            cause_out0
+spare_g104_nor2_2   NOR2x1     bit 2 held                          cause_hold2
+spare_g104_oai22_1  OAI22x1    out_tdata[42] next value            cause_out2
+spare_g104_sdff_2   SDFHx1     decode_cause[2]                     cause_qn2
+spare_g105_nand2_1  NAND2x1    no arithmetic cause in S_HEADER     cause_not_arith
+spare_g105_nor2_1   NOR2x1     mq_valid and mq_have both low       cause_mq_idle
+==================  =========  ==================================  ================
+
+13.3 Spare map and chains
+-------------------------
+
+The spare map of section 12.1 holds for release 2.1, less the cells of
+section 13.2: groups 39, 103 and 104 keep 8 free cells each and group
+105 keeps 15 (its XOR2, buffer, the two scan flip-flops and the clock
+gate among them). Every free spare keeps its inputs on its group's tie
+net.
+
+The fix's flip-flops join two clk_core chains, as the following table
+gives. The new links are timed in shift mode at the fast corner.
+
+=====  ======================  ======  ==========================================================
+Chain  Domain                  Length  Change
+=====  ======================  ======  ==========================================================
+4      clk_core                1,706   spare_g103_sdff_1 (decode_cause[0]) ahead of
+                                       status_code[0]; the chain no longer inverts
+6      clk_core                1,707   spare_g39_sdff_1 and spare_g104_sdff_2 (decode_cause[1]
+                                       and [2]) between position_q[6] and position_q[3] of
+                                       u_assembler.g_position[3], the link through
+                                       spare_g39_buf_1; the chain still inverts
+=====  ======================  ======  ==========================================================

@@ -1447,8 +1447,12 @@ cells. The nets taken are:
 
 The cause is ORed into out_tdata[40..42] when the status load is
 asserted, and the three flip-flops of the output register take the new
-next values. The patched netlist is proved equal to the patched RTL by
-the equivalence check before any routing.
+next values. The inverters that drove their former next values stay in
+place without loads, since no cell may be removed. The patched netlist
+is proved equal to the patched RTL before any routing, in two steps:
+the patched RTL's synthesis against the RTL by the equivalence check,
+and the patched netlist against that synthesis by sign-off's
+equivalence check. Routing starts only after both pass.
 
 An x1 spare reaches the 75 ps transition limit of a data net at about
 26 to 32 um of wire at the slow corner, and no existing driver may be
@@ -1477,32 +1481,72 @@ only on loads and no DECODE write falls in a load cycle. A spare clock
 gate would add about 34 ps at the slow corner to the clk_core insertion
 of 340.0 ps, which would then exceed the limit of 350 ps.
 
-The three flip-flops are stitched into chain 4, a clk_core chain, ahead
-of status_code[0], in the order of the following table. Their scan
-enable is that of status_code.
+Each cause bit is laid out as a slice of one spare group: bit 0 in
+group 103 beside status_code, bits 1 and 2 in groups 39 and 104 beside
+out_tdata[41] and out_tdata[42]. The flip-flops are stitched into two
+clk_core chains, as the following table gives. Bit 0 joins chain 4
+ahead of status_code[0], with status_code's scan enable. Bits 1 and 2
+join chain 6 between u_assembler.g_position[3].position_q[6] and
+position_q[3], with the scan enable of those flip-flops, and the link
+from bit 1 to bit 2, one group pitch long, goes through the spare buffer
+spare_g39_buf_1.
 
-=================  ===============  ==============================  =================
-Spare              Bit              Scan input from                 Scan output to
-=================  ===============  ==============================  =================
-spare_g103_sdff_1  decode_cause[0]  the former scan input of        spare_g38_sdff_2
-                                    status_code[0]
-spare_g38_sdff_2   decode_cause[1]  spare_g103_sdff_1               spare_g103_sdff_2
-spare_g103_sdff_2  decode_cause[2]  spare_g38_sdff_2                status_code[0]
-=================  ===============  ==============================  =================
+=================  ===============  =====  ==========================  ==========================
+Spare              Bit              Chain  Scan input from             Scan output to
+=================  ===============  =====  ==========================  ==========================
+spare_g103_sdff_1  decode_cause[0]  4      the former scan input of    status_code[0]
+                                           status_code[0]
+spare_g39_sdff_1   decode_cause[1]  6      position_q[6]               spare_g104_sdff_2, through
+                                                                       spare_g39_buf_1
+spare_g104_sdff_2  decode_cause[2]  6      spare_g39_sdff_1            position_q[3]
+=================  ===============  =====  ==========================  ==========================
 
 They never join the clk_host flip-flops at the head of chain 15. A
 clk_core flip-flop there needs a lockup latch for shift-mode hold, and
-the spare mix has no latch. Chain 4 grows from 1,705 to 1,708 flip-flops,
-against a mean of 1,705.75 over the 16 chains. Its length becomes even,
-so the chain no longer inverts and scan_out[4] shows the pattern as
-shifted in. The chain list is written again with the new length, and
-the new links are timed in shift mode at the fast corner. Every spare
-that the fix leaves unused keeps its inputs tied.
+the spare mix has no latch. Chain 4 grows from 1,705 to 1,706
+flip-flops and chain 6 from 1,705 to 1,707, against a mean of 1,705.75
+over the 16 chains. The buffer does not invert, so each chain inverts by
+the parity of its length: chain 4 (even) no longer inverts and
+scan_out[4] shows the pattern as shifted in, while chain 6 (odd) still
+inverts. The chain list is written again with the new lengths, and the
+new links are timed in shift mode at the fast corner. Every spare that
+the fix leaves unused keeps its inputs tied.
 
 15.5 Estimate
 -------------
 
-.. estimate of gates, flip-flops, spares, nets, wire lengths and masks
+The following table gives the estimate of the fix, worked out from the
+fix description (``r21/fix.txt``) and the spare map before the build of
+run 34, beside the result of that build. Drafts of the fix had been
+routed before in trial runs, whose slew misses shaped the slices of
+section 15.4 (release 2.1 record, section 2).
+
+=============================  ================================  ================================
+Item                           Estimate                          Result (run 34)
+=============================  ================================  ================================
+gates                          26: 7 NAND2, 6 NOR2, 3 AOI22,     26, as estimated
+                               2 OAI22, 3 INVx1, 2 INVx2,
+                               3 BUFx2
+flip-flops                     3 SDFHx1                          3
+spare groups                   103, 39 and 104 for the bits,     as estimated (9, 9, 9 and 2
+                               105 for the arithmetic check      spares)
+nets rerouted                  56: 29 new, 20 existing nets      56
+                               tapped or rewired, 4 tie nets,
+                               3 next-value nets left without
+                               loads
+x1-driven net, longest         at most 25 um                     19.0 um (cause_value_n2)
+BUFx2 or INVx2 net, longest    at most 67 um                     31.3 um (cause_write)
+wire of the fix                540 um (half perimeters and       603 um of new wiring on the 56
+                               taps)                             nets, which had 190 um before
+masks                          M2 to M4, V1 to V3                M2 to M6, V1 to V5
+=============================  ================================  ================================
+
+Four of the existing nets that the fix taps (mq_valid's copy net30288,
+the reset copy net22977, status_code's scan enable net20429 and the
+inverted status load _088293_) had wire on M5 or M6 in release 2.0.
+They are routed again on M2 to M4, so their former wire on M5 and M6
+goes, and those masks with V4 and V5 change as well. No other net's
+wiring moved on any layer.
 
 15.6 Sign-off configuration
 ---------------------------

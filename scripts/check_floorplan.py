@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--grade", required=True, help="the grade set-up's make settings")
     parser.add_argument("--netlist", help="the synthesized netlist, whose area sets the starting utilization")
     parser.add_argument("--chains", required=True, help="the stitching report of the scan chains")
+    parser.add_argument("--used", help="a metal fix's map of used spares, whose flops are chained")
     options = parser.parse_args()
 
     settings = read_make_settings(options.config)
@@ -268,8 +269,13 @@ def main():
     # Scan flops: every flop but the asynchronous ones of the reset
     # synchronizers is a scan flop. Spare flops (spare_ prefix) are left
     # out, since they are scan flops kept out of every chain until a
-    # metal fix stitches them in.
-    masters = Counter(c[1] for c in cells if not c[0].startswith("spare_"))
+    # metal fix stitches them in; those that a fix's map of used spares
+    # names are counted.
+    used = set()
+    if options.used:
+        with open(options.used) as listing:
+            used = {row.split(",")[0] for row in listing if row.startswith("spare_")}
+    masters = Counter(c[1] for c in cells if not c[0].startswith("spare_") or c[0] in used)
     scan = sum(count for master, count in masters.items() if master.startswith("SDF"))
     plain = sum(count for master, count in masters.items() if re.match(r"DFF[HL]Q", master))
     asynchronous = sum(count for master, count in masters.items() if master.startswith("DFFASR"))

@@ -411,10 +411,19 @@ def main():
         print(f"spare_fix: {len(chosen)} gates on spares, map in {options.assign}")
 
     if options.used:
-        used, _ = read_used(options.used)
+        used, functions = read_used(options.used)
         for spare in used:
             if spare not in netlist.cells:
                 sys.exit(f"used spare {spare} is not in {options.netlist}")
+
+        # the map must give every gate of the fix with its pins and nets
+        mapped = {function.split(" (")[0]: spare for spare, function in functions.items()}
+        for name, (kind, pins) in fix.gates.items():
+            spare = mapped.get(name)
+            if spare is None or used[spare] != pins:
+                sys.exit(f"gate {name} of {options.fix} differs from its spare in {options.used}")
+        if len(mapped) != len(fix.gates):
+            sys.exit(f"{options.used} holds spares that {options.fix} does not name")
         if options.patched:
             patch_verilog(options.netlist, options.patched, used, fix.rewires, fix.new_nets())
             print(f"spare_fix: patched netlist in {options.patched}")
