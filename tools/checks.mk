@@ -170,7 +170,7 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	  END { print total > "$(SCAN_DIR)/chained.txt" }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.hex
 	test "$$(wc -l < $(SCAN_DIR)/lengths.hex)" -eq 16
 	sed -e '' $(addprefix -f ,$(SCAN_NETLIST_EDIT)) $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
-	used=$$( $(if $(SPARE_USED),awk -F, '$$2 ~ /^SDF/ { print $$1 }' $(SPARE_USED) | sort -u | wc -l,echo 0) ); \
+	used=$$( $(if $(SPARE_USED),awk -F'$(checks_comma)' '$$2 ~ /^SDF/ { print $$1 }' $(SPARE_USED) | sort -u | wc -l,echo 0) ); \
 	  plain=$$(grep -E '^ *SDF[A-Za-z0-9_]+ ' $(SCAN_DIR)/netlist.v | grep -cvE '^ *SDF[A-Za-z0-9_]+ +spare_'); \
 	  spares=$$(grep -cE '^ *SDF[A-Za-z0-9_]+ +spare_' $(SCAN_DIR)/netlist.v || true); \
 	  echo $$((plain + used)) > $(SCAN_DIR)/scan_flops.txt; \
