@@ -1004,6 +1004,16 @@ r21-mask-compare:
 	$(MAKE) --no-print-directory mask-compare MASK_BEFORE=$(R2_FINAL_GDS) MASK_AFTER=$(R21_LAYOUT)/final.gds \
 	  MASK_ALLOWED="$(R21_MASKS)" MASK_REPORT=$(R21_DIR)/checks/mask_compare.txt
 
+R21_FIX_PICTURE = $(R21_DIR)/pictures/$(DESIGN_NAME)_r21_fix.png
+
+$(R21_FIX_PICTURE): $(R21_LAYOUT)/final.def $(R21_SPARE_USE) flow/picture_r21.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) MACRO_NAMES="$(MACROS)" DEF_FILE=$< SPARE_USE_FILE=$(R21_SPARE_USE) \
+	  IMAGE_FILE=$@ openroad -gui -no_splash flow/picture_r21.tcl 2>&1 | tee $(R21_DIR)/pictures/picture_fix.log
+
+r21-record-pictures: $(R21_FIX_PICTURE)
+	cp $(R21_FIX_PICTURE) runs/$(DESIGN_NAME)_r21_fix.png
+
 r21-signoff-run: r21 r21-synth
 	signoff run signoff/$(DESIGN_NAME)_r21.toml -j $(SIGNOFF_JOBS) --record --out build/signoff_r21 2>&1 \
 	  | tee build/signoff_r21.log
@@ -1016,11 +1026,11 @@ r21-release-run: r21 r21-synth
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every stage of the four configurations again from the committed files
+# Every stage of the five configurations again from the committed files
 # and their hand-offs, one after the other, then one release run of each
 # against its committed record and each build's own checks, in two
-# slots (scripts/signoff_slots.sh): release 1.0 and then the 938 grade
-# in one, the 1.1 ECO and then release 2.0 in the other. At most two
+# slots (scripts/signoff_slots.sh): release 1.0, the 938 grade and
+# release 2.1 in one, the 1.1 ECO and then release 2.0 in the other. At most two
 # runs go side by side, on four jobs each, and a run starts at least
 # SIGNOFF_STAGGER_S after the run beside it; two runs whose starts lay
 # 20 minutes apart reached 44.1 GB used of the machine's 47 (run 21).
@@ -1040,6 +1050,7 @@ signoff:
 	$(MAKE) eco eco-handoff
 	$(MAKE) g938 g938-handoff
 	$(MAKE) r2 r2-handoff
+	$(MAKE) r21 r21-handoff
 	echo "builds: $$(( $$(date +%s) - $$(cat build/signoff_start.txt) )) s"
 	status=0; \
 	SIGNOFF_MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) STAGGER_S=$(SIGNOFF_STAGGER_S) \
@@ -1078,7 +1089,7 @@ own-checks:
 
 clean-flow:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOW_DIR)/orfs $(PLACE_DIR) $(STAMP_DIR) $(CI_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) \
-	  $(PICTURE_DIR) $(ECO_DIR) $(G938_DIR) $(R2_DIR)
+	  $(PICTURE_DIR) $(ECO_DIR) $(G938_DIR) $(R2_DIR) $(R21_DIR)
 include ci.mk
 include tools/checks.mk
 include scripts/checks.mk

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -135,7 +136,7 @@ def read_used(path):
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("#") or line.startswith("spare,"):
             continue
-        fields = [field.strip() for field in line.split(",")]
+        fields = [field.strip() for field in next(csv.reader([line]))]
         if len(fields) != 5 or not all(fields):
             raise ValueError(f"used map line without five fields: {line}")
         spare, cell, function, pin, net = fields

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# signoff_slots.sh: four sign-off runs in two slots
+# signoff_slots.sh: five sign-off runs in two slots
 # ----------------------------------------------------------------------
 
 # Called by make signoff once every build is made. Slot A runs release
-# 1.0 and then the 938 grade, slot B the 1.1 ECO and then release 2.0.
+# 1.0, the 938 grade and then release 2.1, slot B the 1.1 ECO and then
+# release 2.0; release 2.1 after release 2.0 in slot B would end the
+# whole run past six hours.
 # Each run is the release run of its configuration, judged against its
 # committed record, and the build's own checks follow it in the same
 # slot. A run starts at least STAGGER_S after the start of the run
@@ -85,7 +87,8 @@ run_configuration() {
 begin=$(date +%s)
 
 ( run_configuration release signoff/cdec_slice.toml build/signoff_release own-checks
-  run_configuration g938 signoff/cdec_slice_938.toml build/signoff_938_release g938-own-checks ) &
+  run_configuration g938 signoff/cdec_slice_938.toml build/signoff_938_release g938-own-checks
+  run_configuration r21 signoff/cdec_slice_r21.toml build/signoff_r21_release r21-own-checks ) &
 slot_a=$!
 
 # Slot B waits for slot A's first start, so that the stagger counts
@@ -104,7 +107,7 @@ kill "$sampler"
 # ----------------------------------------------------------------------
 
 status=0
-for name in release eco g938 r2; do
+for name in release eco g938 r2 r21; do
   tail -n 1 "build/signoff_run_$name.log"
   if [ -e "$status_dir/$name.failed" ]; then
     echo "sign-off failed: $name"
