@@ -315,7 +315,7 @@ D1    Copying each changed register's      high    A netlist patch on release 2.
                                                    patched RTL before routing.
 D2    By the kit's SS tables the x1        medium  Nets driven by an x1 spare, and      sign-off's electrical
       spares (INVx1, NAND2x1, NOR2x1,              long taps on existing nets, are      check on cdec_slice_r21
-      AOI22x1, OAI22x1, XOR2x1, SDFHx1)            held to about 25 um. Longer ones
+      AOI22x1, OAI22x1, XOR2x1, SDFHx1)            held to about 25 um. Longer ones     (run 34)
       reach 75 ps at 26 to 32 um of wire.          are driven by a group's BUFx2 or
       At two grid pitches (35 um) they             INVx2 (about 67 um), counted in the
       give 81.6 to 91.7 ps, and no driver          estimate.
@@ -325,16 +325,17 @@ D3    The leaf nearest the byte 5 logic    medium  The three flip-flops take the
       leaf, which opens only on loads,             status_code, with their enable and   of the release 2.1
       and no DECODE write falls in a load          reset in the D logic.                bench; equivalence; the
       cycle, so the cause never loads. A                                                clock figures of the
-      spare clock gate adds 34.2 ps at SS                                               release 2.1 build
-      to a clk_core insertion of 340.0 ps
+      spare clock gate adds 34.2 ps at SS                                               release 2.1 build (run
+      to a clk_core insertion of 340.0 ps                                               34)
       against 350 ps.
-D4    A clk_core spare stitched among the  low     The flip-flops join chain 4, a       shift-mode hold in
-      clk_host flip-flops at the head of           clk_core chain, ahead of             sign-off; the scan shift
-      chain 15 has no lockup latch. At FF          status_code[0]. The new links are    simulation of release
-      clk_core sinks arrive at least 43.6          timed in shift mode at FF, and the   2.1
-      ps after clk_host sinks and                  chain's length (1,708) and parity
-      clock-to-QN is 30.9 to 39.2 ps, so           are written again.
-      shift hold fails by 12 to 33 ps.
+D4    A clk_core spare stitched among the  low     The flip-flops join clk_core         shift-mode hold in
+      clk_host flip-flops at the head of           chains only: bit 0 chain 4 ahead     sign-off and the scan
+      chain 15 has no lockup latch. At FF          of status_code[0], bits 1 and 2      shift simulation of
+      clk_core sinks arrive at least 43.6          chain 6 beside the output            release 2.1 (run 34)
+      ps after clk_host sinks and                  register. The new links are timed
+      clock-to-QN is 30.9 to 39.2 ps, so           in shift mode at FF, and the
+      shift hold fails by 12 to 33 ps.             chains' lengths (1,706 and 1,707)
+                                                   and parity are written again.
 D5    By run 32's times, release 2.1       low     Release 2.1's sign-off runs in the   the measured times of
       after release 2.0 in the second              slot of release 1.0 and the 938      the whole ``make
       slot ends at 22,430 s (6 h 14 min)           grade, after the grade's run, and    signoff`` with five

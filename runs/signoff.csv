@@ -55,3 +55,17 @@ cdec_slice_r2,setup_slack_ns,0.034941
 cdec_slice_r2,synth_cells,86901
 cdec_slice_r2,timed_endpoints,116953
 cdec_slice_r2,wire_length_um,905393
+cdec_slice_r21,bench_record_cycles,228
+cdec_slice_r21,cell_area_um2,22301.7
+cdec_slice_r21,core_area_um2,54622.1
+cdec_slice_r21,die_area_um2,56653.7
+cdec_slice_r21,excepted_endpoints,10013
+cdec_slice_r21,exceptions,23
+cdec_slice_r21,hold_slack_ns,0.010334
+cdec_slice_r21,max_delays_ns,1.176
+cdec_slice_r21,period_ns,1.176
+cdec_slice_r21,power_mw,73.1951
+cdec_slice_r21,setup_slack_ns,0.034941
+cdec_slice_r21,synth_cells,86462
+cdec_slice_r21,timed_endpoints,116965
+cdec_slice_r21,wire_length_um,905806

@@ -1,0 +1,159 @@
+.. ======================================================================
+.. release_2_1.rst: metal-only fix and sign-off of release 2.1
+.. ======================================================================
+
+############################################
+Release 2.1: decode cause as a metal-only fix
+############################################
+
+Release 2.1 sends the check that ended a DECODE slice in byte 5 of its
+status beat (cdec_slice interface datasheet, section 5.4). It is made as
+a metal-only fix on release 2.0's routed layout, with release 2.0's
+spare cells and with every base layer kept (cdec_slice specification,
+section 15). ``make r21`` patches release 2.0's final netlist and DEF,
+proves the patch, routes the fix's nets with every other net's wiring
+held and splices them into release 2.0's DEF; ``signoff/cdec_slice_r21.toml``
+judges the result against the locked limits and a [frozen] table that
+starts from release 2.0's final DEF. Run 34 of the run table belongs to
+it.
+
+.. image:: cdec_slice_r21_fix.png
+   :width: 560
+   :alt: fix region of release 2.1 with the used spares and the new wires marked
+
+1 RTL, model and bench
+======================
+
+``r21/rtl.patch`` adds decode_cause, three flip-flops in the assembler
+that are written whenever status_code is written (with the cause in the
+four DECODE writes, 0 at the slice take and in the trailing state's OK
+write) and reset with it, and sends them in byte 5 of the slice's own
+status beat. ``r21/model.patch`` gives the reference model the same
+cause and adds the causes case, 61 slices that end by each check and by
+none, which the patched generator writes into the copy's
+``tests/cases``. ``r21/bench.patch`` checks byte 5 and bytes 6 and 7 on
+every status beat and adds +test=causes, which resets the host and the
+core at DECODE status beats. On the patched sources, before run 34:
+
+===========================================  ==================================================
+Check                                        Result
+===========================================  ==================================================
+bench (``--only lock,design,bench``)         16 of 16 runs, 228 cycles per record
++test=causes (simulator, ``make r21-causes``)  BENCH PASS, status beats of causes 0 to 4:
+                                             50, 7, 2, 4, 2
+coverage                                     98.4% of lines, 96.5% of branches
+mutants                                      26 of 30 over all modules, 16 of 20 in control
+                                             logic, no mutant drawn in the new lines
+planted faults (``tests/decode_cause``)      four, each failing +test=errors or
+                                             +test=causes
+===========================================  ==================================================
+
+The release 1.0 model test lists the case folders of ``tests/cases``, so
+the causes case is written by the patched generator into the copy, as
+release 1.1's bases case is, and is not committed. Sign-off's bench
+check runs the extra runs of ``[[extra_bench]]`` only under coverage and
+mutants, so CI runs +test=causes on the simulator as a step of its own.
+
+2 Netlist patch and its layout
+==============================
+
+The fix is written as gates on release 2.0's final netlist
+(``r21/fix.txt``). It taps the status_code write enable and next value,
+the state register, mq_valid, mq_have, arith_failed, the reset, the
+status load and the next values of out_tdata[40..42], so that no cone is
+rebuilt (finding D1). Each cause bit is a mux of the cause value and the
+held bit, both ANDed with the reset's complement ahead of an AOI22, so
+that the status_code write enable reaches the flip-flop through one
+buffer and one gate. ``scripts/spare_fix.py`` maps each gate onto the
+nearest free spare of its kind and writes ``r21/spare_use.csv``; the map
+must give every gate of the description with its pins and nets.
+
+Earlier drafts of the fix were routed in trial builds before run 34.
+The first, with the mux as AOI22, inverter and NOR2 and the spares
+chosen by distance alone, missed setup by 41.7 ps on the path from the
+status_code write enable through the loaded x1 inverter of its
+complement, and left 37 pins over the 75 ps transition limit (up to
+130 ps on the flip-flops' QN nets, which reached three groups). The
+following drafts moved the reset ahead of the mux, buffered the write
+enable and the status load, and took the output bits' next values
+through one gate. What was left were the QN nets of the flip-flops,
+whose loads lay in two or three groups, and the tap on the weak
+next-value driver of out_tdata[41]. The fix was therefore laid out by
+hand as three slices, one cause bit to a group: bit 0 in group 103
+beside status_code, bits 1 and 2 in groups 39 and 104 beside
+out_tdata[41..42]. Bit 0 joins chain 4 beside status_code, bits 1 and 2
+join chain 6 beside the output register with a spare buffer on their
+one-pitch link, and the second B input of each output OAI22 stays on
+its tie net. The last draft before run 34 left one pin at 75.7 ps,
+which that tie fixed. The estimate of the specification (section 15.5)
+was written from the final description before run 34.
+
+3 Run 34: build and proof before routing
+========================================
+
+``make r21`` at commit 69f2167 built the fix in ``build/r21``. The
+patched netlist and the patched, unrouted DEF were proved before any
+routing, in two steps:
+
+==============================================  ===============================  ==========
+Proof                                           Result                           Time
+==============================================  ===============================  ==========
+patched RTL's synthesis against the patched     proved equal                     about 1 min
+RTL, by the equivalence check
+patched DEF against that synthesis, by          27,300 registers' next states,   96 s
+sign-off's equivalence check                    299 outputs proved equal
+the same with a planted fault (bit 1 taken      SIGNOFF FAIL, equiv failed       about 2 min
+from state[0] inverted,
+``tests/r21_fix``)
+==============================================  ===============================  ==========
+
+A proof of the final netlist against the RTL in one step by the
+equivalence check ended without an answer after 20 minutes, for release
+2.0's final netlist as well as for the patched one, with about 11,500
+registers left without a partner (tools notes).
+
+``scripts/def_fix.py`` then wrote a scratch DEF for the router: the 56
+changed nets without wiring, and the wiring of every other net within
+10 um of them, 146,925 shapes in a window of 47.6 by 40.0 um, as one
+special net. The router routed the 56 nets on M2 to M4 and the splice
+put their wiring back into release 2.0's DEF. The full DEF then had 0
+wiring faults and 0 router violations; the same check found 18 wiring
+faults and 25 violations with the bit 0 flip-flop's M3 wires cut
+(``tests/r21_fix/wire_cut.sed``). A comparison of the two DEFs found
+every one of the 151,657 other nets with the same connections and the
+same wiring.
+
+The flow's final report of the fixed layout gave the figures of release
+2.0's: setup WNS +27.5 ps at SS, hold +16.2 ps at SS and +9.1 ps at FF,
+clk_core insertion 254.3 to 344.5 ps with the derates, and no pin over
+the transition or capacitance limits.
+
+4 Masks
+=======
+
+``make r21-mask-compare`` XORs release 2.0's GDS with release 2.1's
+layer by layer (572 s). The following lines are from its report
+(``build/r21/checks/mask_compare.txt``); every layer not listed is the
+same, V0 and M1 included.
+
+.. code-block:: text
+
+   mask         layer  purpose                   shapes     area um2  result
+   M2           20/0   drawing                     1115       1.9463  changed
+   V1           21/0   drawing                      196       0.0635  changed
+   V2           25/0   drawing                      428       0.1387  changed
+   M3           30/0   drawing                     1057       5.0509  changed
+   V3           35/0   drawing                      284       0.1227  changed
+   M4           40/0   drawing                      421       4.8115  changed
+   V4           45/0   drawing                       10       0.0058  changed
+   M5           50/0   drawing                       20       0.4033  changed
+   V5           55/0   drawing                        2       0.0015  changed
+   M6           60/0   drawing                        3       0.2948  changed
+   mask_compare: masks changed: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6
+   mask_compare: PASS
+
+M2 to M4 and V1 to V3 carry the fix's nets. M5, M6, V4 and V5 change
+because four tapped nets (net30288, net22977, net20429 and _088293_)
+had part of their wire there in release 2.0 and are routed again on M2
+to M4. The comparison was seen to fail on release 2.0's GDS with one
+cell moved by a site (``make mask-compare-fault``).
