@@ -157,3 +157,54 @@ because four tapped nets (net30288, net22977, net20429 and _088293_)
 had part of their wire there in release 2.0 and are routed again on M2
 to M4. The comparison was seen to fail on release 2.0's GDS with one
 cell moved by a site (``make mask-compare-fault``).
+
+5 Run 34: sign-off
+==================
+
+``signoff run signoff/cdec_slice_r21.toml --record`` on the build of
+commit 69f2167 ran for 90 minutes on four jobs, beside the build's own
+checks, and wrote release 2.1's figures to ``runs/signoff.csv``. The
+summary line and the frozen check's lines of its log:
+
+.. code-block:: text
+
+   FAIL  frozen       12 of 13 items passed, 366 s
+           fail layer/M1: 53 changes: _026816_ (VIA12 new at 172.557 36.675), _062090_ (VIA12 new at 170.721 38.115), _088293_ (VIA12 new at 174.609 53.811), _089761_ (VIA12 new at 171.801 40.887), _089799_ (VIA12 new at 171.909 53.775) and 48 more
+           note: clock_tree: frozen.except allows 3 changes
+   SIGNOFF FAIL cdec_slice_r21 (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_record_cycles=228 synth_cells=86462 die_area_um2=56654 core_area_um2=54622 cell_area_um2=22302 wire_length_um=9.0581e+05 power_mw=73.195 period_ns=1.176 setup_slack_ns=0.034941 hold_slack_ns=0.010334 timed_endpoints=1.1696e+05 exceptions=23 excepted_endpoints=10013 max_delays_ns=1.176
+
+Every other check passed: setup +34.9 ps at SS (the Huffman unit's
+match to select, as in release 2.0), hold +10.3 ps at FF in both modes,
+shift setup +413.0 ps, no pin over the transition (worst 67.3 ps,
+scan_out[4]) or capacitance limits, clock transition 35.8 ps, port
+skew within its bounds, static IR drop 0.85% on VDD and 0.55% on VSS
+(estimates), DRC and LVS clean, equivalence of the final netlist with
+the patched RTL's synthesis and of the RTL with the final netlist, the
+bench (16 of 16), coverage (98.5% of lines, 96.8% of branches), mutants
+(26 of 30, 16 of 20) and the goals: cells_added, cells_removed,
+cells_moved and cells_resized 0, nets_rerouted 56 against at most 112.
+
+The frozen item layer/M1 counts each new V1 via (VIA12) as a change of
+M1, because the via has an M1 enclosure. Every connection of the fix to
+a spare's pin, and to the pins of the tapped nets that it routes again,
+is such a via. The mask comparison of section 4 finds the M1 and V0
+masks of the GDS unchanged, so the enclosures lie within the pins. The
+item therefore stands as a 'tool:' row of ``signoff/pending``, with the
+mask comparison in its place, and release 2.1 is not signed off.
+
+The own checks of the build (``make r21-own-checks``) passed: floorplan
+targets (with the three chained spare flip-flops counted), clock
+insertion 340.0 ps and skew 34.8 ps on clk_core and 224.7 and 19.6 ps
+on clk_host at SS, non-leaf clock wire 100.00% on M5 to M7, SLVT 3.0%,
+starting utilization 52.5%, 27,292 scan flops in 16 chains with 209
+spare flip-flops apart and every chain shifted without a mismatch
+(chain 4: 1,706 flops, no longer inverting; chain 6: 1,707, inverting),
+no unknown output in the four-state reset runs, the spare check with 29
+used spares and 95 pins as the map says, and the mask comparison.
+
+A rebuild of commit 4d6c58d (``make r21`` after the script changes of
+the following commits) gave the same routed scratch DEF, spliced DEF and
+final DEF by checksum (final DEF af7d32c6...). Its hand-off
+(``make r21-handoff``) passed its view check, with a manifest naming
+that commit.
