@@ -2,9 +2,9 @@
 .. release_2_1.rst: metal-only fix and sign-off of release 2.1
 .. ======================================================================
 
-############################################
+#############################################
 Release 2.1: decode cause as a metal-only fix
-############################################
+#############################################
 
 Release 2.1 sends the check that ended a DECODE slice in byte 5 of its
 status beat (cdec_slice interface datasheet, section 5.4). It is made as
@@ -35,18 +35,18 @@ none, which the patched generator writes into the copy's
 every status beat and adds +test=causes, which resets the host and the
 core at DECODE status beats. On the patched sources, before run 34:
 
-===========================================  ==================================================
-Check                                        Result
-===========================================  ==================================================
-bench (``--only lock,design,bench``)         16 of 16 runs, 228 cycles per record
+=============================================  ==================================================
+Check                                          Result
+=============================================  ==================================================
+bench (``--only lock,design,bench``)           16 of 16 runs, 228 cycles per record
 +test=causes (simulator, ``make r21-causes``)  BENCH PASS, status beats of causes 0 to 4:
-                                             50, 7, 2, 4, 2
-coverage                                     98.4% of lines, 96.5% of branches
-mutants                                      26 of 30 over all modules, 16 of 20 in control
-                                             logic, no mutant drawn in the new lines
-planted faults (``tests/decode_cause``)      four, each failing +test=errors or
-                                             +test=causes
-===========================================  ==================================================
+                                               50, 7, 2, 4, 2
+coverage                                       98.4% of lines, 96.5% of branches
+mutants                                        26 of 30 over all modules, 16 of 20 in control
+                                               logic, no mutant drawn in the new lines
+planted faults (``tests/decode_cause``)        four, each failing +test=errors or
+                                               +test=causes
+=============================================  ==================================================
 
 The release 1.0 model test lists the case folders of ``tests/cases``, so
 the causes case is written by the patched generator into the copy, as
@@ -162,7 +162,7 @@ cell moved by a site (``make mask-compare-fault``).
 ==================
 
 ``signoff run signoff/cdec_slice_r21.toml --record`` on the build of
-commit 69f2167 ran for 90 minutes on four jobs, beside the build's own
+commit 69f2167 ran for 84 minutes on four jobs, beside the build's own
 checks, and wrote release 2.1's figures to ``runs/signoff.csv``. The
 summary line and the frozen check's lines of its log:
 
@@ -208,3 +208,46 @@ the following commits) gave the same routed scratch DEF, spliced DEF and
 final DEF by checksum (final DEF af7d32c6...). Its hand-off
 (``make r21-handoff``) passed its view check, with a manifest naming
 that commit.
+
+6 Run 35: release run
+=====================
+
+``signoff run signoff/cdec_slice_r21.toml --release`` on the build of
+commit 4d6c58d, whose final DEF equals run 34's, ran for 92 minutes and
+ended as follows:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL cdec_slice_r21 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+Every figure lay within its bar of run 34's record (16 of 16), and
+every check passed but the frozen item layer/M1 of section 5. A release
+run accepts no pending row, so release 2.1 stays not signed off while
+that item stands.
+
+7 Integration and open items
+============================
+
+CI in a clean clone with an empty HOME, with release 2.1's patches,
+bench and extra run among its steps, gave 14 passed, 0 failed in 940 s
+(commit cfe8f3b) and again in 846 s (commit 91779cd). ``signoff lock``
+passes.
+
+Open:
+
+- The frozen item layer/M1 ('tool:' row of ``signoff/pending``). Any
+  fix on spares reaches their M1 pins through new V1 vias, so this item
+  can not pass for a metal-only fix as the check counts it; the mask
+  comparison stands in for it.
+- The whole ``make signoff`` of the five configurations, with release
+  2.1 in slot A after the grade (finding D5), has not been run, so its
+  times and memory peak are not measured, and the released builds have
+  not been rebuilt and compared with run 32 in it.
+- The proof of the final netlist against the RTL goes in two steps (the
+  patched RTL against its synthesis, that synthesis against the patched
+  netlist).
+- The causes case is written by the patched generator into the copy of
+  the sources, not committed, because the release 1.0 model test lists
+  the case folders.
+- The open items of release 2.0 stand for release 2.1.

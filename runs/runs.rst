@@ -132,12 +132,17 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
 33  release 2.0's RTL against release   RTL          --     --   --    --       --    --
     1.1's by module (commit 90221ec):
     4 proofs pass, 15 files the same
-34  release 2.1, metal-only fix on     final        +27.5  0    +9.1  0        0     36,737
+34  release 2.1, metal-only fix on      final        +27.5  0    +9.1  0        0     36,737
     release 2.0's spares, build of
-    commit 69f2167 (``release_2_1.rst``)
+    commit 69f2167
+    (``release_2_1.rst``)
 34  the same, sign-off with --record:   sign-off     +34.9  0    +10.3 0        0     36,737
     28 passed, frozen fails on layer
     M1 only (tool row)
+35  the same build, release run         release of   +34.9  0    +10.3 0        0     36,737
+    (commit 4d6c58d): 29 passed,        2.1
+    record 16 of 16, frozen layer M1
+    fails
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
