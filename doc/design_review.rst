@@ -339,8 +339,8 @@ D4    A clk_core spare stitched among the  low     The flip-flops join clk_core 
 D5    By run 32's times, release 2.1       low     Release 2.1's sign-off runs in the   the measured times of
       after release 2.0 in the second              slot of release 1.0 and the 938      the whole ``make
       slot ends at 22,430 s (6 h 14 min)           grade, after the grade's run, and    signoff`` with five
-      before its own build, beyond one             ends near 19,534 s (5 h 26 min)      configurations
-      working session. Run 32 leaves 4.6           plus the fix's build and the GDS
-      GB below 40 GB, no room for a third          comparisons. At most two runs go
+      before its own build, beyond one             ends near 19,534 s (5 h 26 min)      configurations (run 37:
+      working session. Run 32 leaves 4.6           plus the fix's build and the GDS     5 h 19 min, memory peak
+      GB below 40 GB, no room for a third          comparisons. At most two runs go     38,638 MB)
       run.                                         side by side.
 ====  ===================================  ======  ===================================  ========================

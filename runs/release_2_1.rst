@@ -226,7 +226,67 @@ every check passed but the frozen item layer/M1 of section 5. A release
 run accepts no pending row, so release 2.1 stays not signed off while
 that item stands.
 
-7 Integration and open items
+7 Runs 36 and 37: frozen check again, whole sign-off run
+=========================================================
+
+Run 36 judged run 35's build again with ``signoff run
+signoff/cdec_slice_r21.toml --only frozen`` (sign-off 1.6d, 156 s), to
+see whether the frozen item layer/M1 still counts the new V1 vias. It
+does, with the same 53 changes:
+
+.. code-block:: text
+
+   OPEN  frozen       12 of 13 items passed, 156 s
+           fail layer/M1: 53 changes: _026816_ (VIA12 new at 172.557 36.675), _062090_ (VIA12 new at 170.721 38.115), _088293_ (VIA12 new at 174.609 53.811), _089761_ (VIA12 new at 171.801 40.887), _089799_ (VIA12 new at 171.909 53.775) and 48 more [open: tool: ...]
+
+Run 37 is the whole ``make signoff`` of finding D5 in a clean clone of
+commit 9de6879 with an empty HOME: the builds of all five
+configurations with their hand-offs, then five release runs in two
+slots, each followed by its build's own checks. It started at 07:06
+UTC and ended after 19,165 s (5 h 19 min), within six hours. The
+builds took 1,445 s (24 min); the slots then ran as follows (start after the builds; release run; own
+checks):
+
+====  =============  ===============  ================  =============  =================================
+Slot  Configuration  Start            Release run       Own checks     Result
+====  =============  ===============  ================  =============  =================================
+A     release 1.0    0 s              4,136 s (69 min)  401 s          SIGNOFF PASS, 29 passed
+B     1.1 ECO        2,705 s          4,410 s (74 min)  435 s          SIGNOFF PASS, 30 passed
+A     938 grade      5,408 s          4,726 s (79 min)  509 s          SIGNOFF PASS, 29 passed
+B     release 2.0    8,120 s          4,996 s (83 min)  510 s          SIGNOFF PASS, 29 passed
+A     release 2.1    10,823 s         5,590 s (93 min)  1,307 s        SIGNOFF FAIL, 29 passed
+====  =============  ===============  ================  =============  =================================
+
+The used memory of the machine, sampled every 15 s, peaked at 38,638 MB
+with the release 2.0 and 2.1 runs side by side, below the recipe's
+limit of 40,000 MB. The final DEFs of release 1.0, the ECO, the grade
+and release 2.0 equal run 32's by checksum (44b7b945..., b306a097...,
+937897d2..., 67a3afff...), and ``scripts/gds_xor.py`` found every one of
+the 42 layers of their GDS equal to run 32's (109 to 120 s a pair, run
+during the first slot). Release 2.1's final DEF equals runs 34 and 35's
+(af7d32c6...), and its GDS equals theirs by the same XOR. The ECO's
+release run passed its frozen check.
+
+The summary lines of the five release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_slice_938: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_slice_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cdec_slice_r21 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   sign-off memory: peak 38638 MB used, limit 40000 MB
+   sign-off total time: 19165 s
+
+Every own check of the five builds passed, release 2.1's with the mask
+comparison (masks changed: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6, as in
+section 4) and the spare check. Release 2.1's own checks took 1,307 s,
+674 s of them in the mask comparison. Release 2.1's release run failed
+only the frozen item layer/M1, so ``make signoff`` exits with a failure
+and release 2.1 stays not signed off.
+
+8 Integration and open items
 ============================
 
 CI in a clean clone with an empty HOME, with release 2.1's patches,
@@ -240,10 +300,9 @@ Open:
   fix on spares reaches their M1 pins through new V1 vias, so this item
   can not pass for a metal-only fix as the check counts it; the mask
   comparison stands in for it.
-- The whole ``make signoff`` of the five configurations, with release
-  2.1 in slot A after the grade (finding D5), has not been run, so its
-  times and memory peak are not measured, and the released builds have
-  not been rebuilt and compared with run 32 in it.
+- The whole ``make signoff`` of the five configurations (run 37,
+  section 7) ends with a failure, since release 2.1's release run fails
+  the frozen item layer/M1.
 - The proof of the final netlist against the RTL goes in two steps (the
   patched RTL against its synthesis, that synthesis against the patched
   netlist).

@@ -143,6 +143,16 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     (commit 4d6c58d): 29 passed,        2.1
     record 16 of 16, frozen layer M1
     fails
+36  the same build, frozen check again  frozen of    --     --   --    --       --    --
+    (sign-off 1.6d, ``--only
+    frozen``): layer M1 fails, 53
+    changes
+37  whole ``make signoff`` of five      release of   +34.9  0    +10.3 0        0     36,737
+    configurations, clean clone of      all five
+    commit 9de6879: four SIGNOFF PASS,
+    release 2.1 fails on frozen layer
+    M1 only; DEFs and GDS equal run
+    32's
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
