@@ -37,6 +37,21 @@ CODE_NAMES = {
 
 RAW_CODES = (SIZE, BLOCK, SYMBOLS, MAP, INTEGER, MALFORMED)
 
+# decode causes, byte 5 of a DECODE status beat
+CAUSE_NONE = 0
+CAUSE_HUFFMAN = 1
+CAUSE_ARITH = 2
+CAUSE_SERIES = 3
+CAUSE_TRAIL = 4
+
+CAUSE_NAMES = {
+    CAUSE_NONE: "none",
+    CAUSE_HUFFMAN: "huffman",
+    CAUSE_ARITH: "arith",
+    CAUSE_SERIES: "series",
+    CAUSE_TRAIL: "trail",
+}
+
 # Undecodable codes other than SIZE and MALFORMED, strongest first
 RAW_PRECEDENCE = (BLOCK, SYMBOLS, MAP, INTEGER)
 
@@ -147,6 +162,7 @@ class Entry:
     kind: str
     packets: list = field(default_factory=list)
     code: int = OK
+    cause: int = CAUSE_NONE
     records: list = field(default_factory=list)
     record_counter: int = 0
     out_first: int = 0
@@ -600,54 +616,74 @@ class HuffmanDecoder:
 # Record walk
 # ----------------------------------------------------------------------
 
+class WalkStop(Exception):
+    def __init__(self, cause):
+        super().__init__(CAUSE_NAMES[cause])
+        self.cause = cause
+
+
 class SeriesReader:
     def __init__(self, values):
         self.values = values
         self.pos = 0
 
-    def take(self, count):
+    def fits(self, count):
         end = self.pos + count
-        if end > len(self.values):
-            raise StreamError
-        chunk = self.values[self.pos:end]
-        if any(value is None for value in chunk):
-            raise StreamError
-        self.pos = end
+        return end <= len(self.values) and None not in self.values[self.pos:end]
+
+    def take(self, count):
+        chunk = self.values[self.pos:self.pos + count]
+        self.pos += count
         return bytes(chunk)
 
 
+def huffman_field(huffman, table):
+    try:
+        return huffman.decode(table)
+    except StreamError:
+        raise WalkStop(CAUSE_HUFFMAN) from None
+
+
 def walk_records(header, config, bases, quals, mapping):
-    """Returns the records sent and whether the walk stopped early."""
+    """Returns the records sent and the cause that stopped the walk
+    (CAUSE_NONE when every record was sent).
+
+    Every Huffman field of a record is read before its checks at the
+    header: the arithmetic value first, then both series."""
     huffman = HuffmanDecoder(header.blocks[CONTENT_CORE][1], config.tables)
     bases_reader = SeriesReader(bases)
     quals_reader = SeriesReader(quals)
     records = []
     try:
         for index in range(header.n_records):
-            bf = huffman.decode(TABLE_BF)
-            cf = huffman.decode(TABLE_CF) & 0xFF
-            rl = huffman.decode(TABLE_RL)
+            bf = huffman_field(huffman, TABLE_BF)
+            cf = huffman_field(huffman, TABLE_CF) & 0xFF
+            rl = huffman_field(huffman, TABLE_RL)
             if not 1 <= rl <= MAX_READ_LENGTH:
-                raise StreamError
-            ap = huffman.decode(TABLE_AP)
-            if index >= len(mapping):
-                raise StreamError
-            mq = mapping[index]
+                raise WalkStop(CAUSE_HUFFMAN)
+            ap = huffman_field(huffman, TABLE_AP)
             np = 0
             ts = 0
             if cf & CF_DETACHED:
-                np = huffman.decode(TABLE_NP)
-                ts = huffman.decode(TABLE_TS)
-            fn = huffman.decode(TABLE_FN)
+                np = huffman_field(huffman, TABLE_NP)
+                ts = huffman_field(huffman, TABLE_TS)
+            fn = huffman_field(huffman, TABLE_FN)
             if fn > MAX_FEATURES:
-                raise StreamError
-            fp = [huffman.decode(TABLE_FP) for _ in range(fn)]
+                raise WalkStop(CAUSE_HUFFMAN)
+            fp = [huffman_field(huffman, TABLE_FP) for _ in range(fn)]
+
+            # header checks
+            if index >= len(mapping):
+                raise WalkStop(CAUSE_ARITH)
+            if not (bases_reader.fits(rl) and quals_reader.fits(rl)):
+                raise WalkStop(CAUSE_SERIES)
+            mq = mapping[index]
             read_bases = bases_reader.take(rl)
             read_quals = quals_reader.take(rl)
             records.append(Record(bf, cf, ap, mq, np, ts, fp, read_bases, read_quals))
-    except StreamError:
-        return records, True
-    return records, False
+    except WalkStop as stop:
+        return records, stop.cause
+    return records, CAUSE_NONE
 
 
 # ----------------------------------------------------------------------
@@ -700,16 +736,39 @@ def pass_through_beats(packet):
     return [Beat(masked_data(beat), beat.keep, user, beat.last) for beat in packet.beats]
 
 
-def status_beat(number, records, code, record_counter):
+def status_beat(number, records, code, record_counter, bases=0, undecoded=None,
+                cause=CAUSE_NONE):
+    if (code == DECODE) != (cause != CAUSE_NONE):
+        raise ValueError("a decode cause goes with code DECODE only")
     data = bytearray(BEAT_BYTES)
     put16(data, 0, number)
     put16(data, 2, records)
     data[4] = code
+    data[5] = cause
     data[8:12] = (record_counter & MASK32).to_bytes(4, "little")
+    data[12:16] = (bases & MASK32).to_bytes(4, "little")
+    if undecoded is None:
+        undecoded = code in RAW_CODES
     user = USER_STATUS
-    if code in RAW_CODES:
+    if undecoded:
         user |= USER_UNDECODED
     return Beat(bytes(data), ALL_KEEP, user, True)
+
+
+def record_bases(records):
+    return sum(record.rl for record in records)
+
+
+def reset_status_beat(entry, code, records):
+    """Status beat of a slice aborted by a reset after the host accepted
+    its first records whole. A record cut by the reset is not counted."""
+    if entry.kind == "protocol":
+        raise ValueError("a discarded packet has no abort status")
+    if records > len(entry.records):
+        raise ValueError("more records accepted than the slice sends")
+    return status_beat(entry.number & 0xFFFF, records, code, entry.record_counter,
+                       record_bases(entry.records[:records]),
+                       undecoded=entry.code in RAW_CODES)
 
 
 # ----------------------------------------------------------------------
@@ -753,25 +812,31 @@ def slice_outcome(entry):
         return raw_beats(stored) + [status_beat(number, 0, entry.code, entry.record_counter)]
 
     decoded = []
-    failed = False
+    lane_failed = False
     for lane, content_id in enumerate((CONTENT_BA, CONTENT_QS)):
         raw_size, data = header.blocks[content_id]
         values, error = rans_decode(data, raw_size, tables[lane])
         decoded.append(values)
-        failed |= error
+        lane_failed |= error
 
+    # raw_size equals n_records here, so an arithmetic stream that runs
+    # out always leaves a record without its value and stops the walk.
     raw_size, data = header.blocks[CONTENT_MQ]
-    mapping, error = arith_decode(data, raw_size, config.arith_symbols)
-    failed |= error
+    mapping, _ = arith_decode(data, raw_size, config.arith_symbols)
 
-    records, stopped = walk_records(header, config, decoded[0], decoded[1], mapping)
+    # A lane error that no record reached shows in the trailing check.
+    records, cause = walk_records(header, config, decoded[0], decoded[1], mapping)
+    if cause == CAUSE_NONE and lane_failed:
+        cause = CAUSE_TRAIL
     entry.records = records
-    entry.code = DECODE if stopped or failed else OK
+    entry.cause = cause
+    entry.code = OK if cause == CAUSE_NONE else DECODE
 
     beats = []
     for index, record in enumerate(records):
         beats += record_beats(number, index, record)
-    beats.append(status_beat(number, len(records), entry.code, entry.record_counter))
+    beats.append(status_beat(number, len(records), entry.code, entry.record_counter,
+                             record_bases(records), cause=entry.cause))
     return beats
 
 
@@ -848,7 +913,9 @@ def read_output(beats):
                 "number": int.from_bytes(data[0:2], "little"),
                 "records": int.from_bytes(data[2:4], "little"),
                 "code": data[4],
+                "cause": data[5],
                 "record_counter": int.from_bytes(data[8:12], "little"),
+                "bases": int.from_bytes(data[12:16], "little"),
             }))
         elif kind == USER_RECORD:
             items.append(("record", parse_record_packet(packet)))

@@ -9,12 +9,16 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-from cdec_encoder import build_huffman_tables, encode_slice, pad_to_size, packet_beats
+from cdec_encoder import (
+    build_huffman_tables, build_rans_table, encode_slice, pad_to_size, packet_beats,
+    rans_encode,
+)
 from cdec_model import (
-    ALL_KEEP, BLOCK, CODE_NAMES, CONTENT_BA, CONTENT_MQ, CONTENT_QS, DECODE,
+    ALL_KEEP, BLOCK, CAUSE_ARITH, CAUSE_HUFFMAN, CAUSE_NAMES, CAUSE_NONE, CAUSE_SERIES,
+    CAUSE_TRAIL, CODE_NAMES, CONTENT_BA, CONTENT_CORE, CONTENT_MQ, CONTENT_QS, DECODE,
     INTEGER, MALFORMED, MAP, MAX_HUFFMAN_ENTRIES, MAX_RANS_BYTES, MAX_SLICE_BYTES,
-    OK, PROFILE_MAP, PROTOCOL, SIZE, SYMBOLS, TABLE_BF, TABLE_FP, decode_stream,
-    masked_data, read_output,
+    OK, PROFILE_MAP, PROTOCOL, SIZE, SYMBOLS, TABLE_BF, TABLE_FP, TABLE_RL, arith_decode,
+    decode_stream, masked_data, parse_table, rans_decode, read_output,
 )
 from cdec_records import (
     QualityModel, cover_alphabet, make_records, quality_alphabet, weighted,
@@ -38,6 +42,7 @@ class Expectation:
     build: object = None
     records: int = None
     slice_beats: list = None
+    cause: int = None
 
 
 class Case:
@@ -62,13 +67,14 @@ class Case:
         self.position += 1000
         return encode_slice(records, **options)
 
-    def add_slice(self, label, build, code=OK, records=None, tamper=None):
+    def add_slice(self, label, build, code=OK, records=None, tamper=None, cause=None):
         packets = [packet_beats(data, config) for data, config in build.packets()]
         if tamper:
             tamper(packets)
         for beats in packets:
             self.beats += beats
-        self.expected.append(Expectation(label, "slice", code, build, records, packets[1]))
+        self.expected.append(Expectation(label, "slice", code, build, records, packets[1],
+                                         cause))
 
     def add_stray(self, label, data, config):
         self.beats += packet_beats(data, config)
@@ -104,6 +110,15 @@ def check(case, result):
         status = items[-1][1]
         if status["number"] != entry.number or status["code"] != entry.code:
             fail(case, label, "status beat does not match the entry")
+        if status["cause"] != entry.cause or (entry.code == DECODE) != (entry.cause != CAUSE_NONE):
+            fail(case, label, "decode cause %d with code %s" % (
+                status["cause"], CODE_NAMES[entry.code]))
+        if expected.cause is not None and entry.cause != expected.cause:
+            fail(case, label, "decode cause %s, expected %s" % (
+                CAUSE_NAMES[entry.cause], CAUSE_NAMES[expected.cause]))
+        if expected.kind == "protocol" or entry.code not in (OK, DECODE):
+            if status["bases"] != 0:
+                fail(case, label, "bases reported on a slice without records")
         if expected.kind == "protocol":
             continue
 
@@ -121,6 +136,8 @@ def check(case, result):
                 fail(case, label, "record beats do not read back")
             if [item["index"] for item in sent] != list(range(len(sent))):
                 fail(case, label, "record indices out of order")
+            if status["bases"] != sum(item["record"].rl for item in sent):
+                fail(case, label, "bases do not add up to the RL of the records sent")
         elif entry.code == SIZE:
             passed = out[:-1]
             if [(beat.data, beat.keep, beat.last) for beat in passed] != [
@@ -500,6 +517,29 @@ def case_resets():
     return case
 
 
+def case_bases():
+    case = Case("bases", 909, quality_values=12)
+
+    # The first record's last beat waits for FIFO room while the walk
+    # decodes the RL of the next one.
+    case.add_slice("low_ready", case.build(case.records(2, read_lengths=[100, 40])))
+
+    # A host reset cuts the second record while the third is written.
+    case.add_slice("second_cut", case.build(case.records(3, read_lengths=[100, 40, 255])))
+
+    # A host reset cuts the last record with the status beat in the FIFO.
+    case.add_slice("status_queued", case.build(case.records(3, read_lengths=[150, 150, 100])))
+
+    # A core reset cuts the second record with its end in the FIFO.
+    case.add_slice("core_cut", case.build(case.records(3, read_lengths=[60, 40, 90])))
+
+    lengths = [255] * 8 + [8]
+    if sum(lengths) != MAX_RANS_BYTES:
+        fail(case, "full", "the block is not of the largest size")
+    case.add_slice("full", case.build(case.records(len(lengths), read_lengths=lengths)))
+    return case
+
+
 def case_counters():
     case = Case("counters", 707, quality_values=12)
 
@@ -512,8 +552,217 @@ def case_counters():
     return case
 
 
+# ----------------------------------------------------------------------
+# Decode causes
+# ----------------------------------------------------------------------
+
+def replace_series(build, content_id, values):
+    """Encodes a lane block afresh from values, with a table of its own."""
+    lane = 0 if content_id == CONTENT_BA else 1
+    table = build_rans_table(values, lane)
+    block = build.block(content_id)
+    block.data = rans_encode(values, table)
+    block.raw_size = len(values)
+    build.tables[lane] = table
+
+
+def lane_trail_cut(case, label, build, content_id, used):
+    """Drops bytes from the end of a lane block until the lane fails with
+    every byte below used decoded, so that only the trailing check sees it."""
+    lane = 0 if content_id == CONTENT_BA else 1
+    block = build.block(content_id)
+    table = parse_table(build.tables[lane].packet())
+    for cut in range(1, 16):
+        data = block.data[:-cut]
+        values, error = rans_decode(data, block.raw_size, table)
+        if error and None not in values[:used]:
+            block.data = data
+            return
+    fail(case, label, "no cut leaves the records whole")
+
+
+def arith_short_build(case, label, records, index):
+    """A slice whose mapping qualities spread over 64 arithmetic symbols,
+    with its arithmetic block cut so that it runs out at the value of
+    record index. The values are drawn again until a cut gives that."""
+    for _ in range(20):
+        for record in records:
+            record.mq = case.rng.randrange(64)
+        build = case.build(records, arith_symbols=range(64))
+        block = build.block(CONTENT_MQ)
+        for cut in range(1, len(block.data)):
+            data = block.data[:-cut]
+            values, error = arith_decode(data, block.raw_size, build.arith_symbols)
+            if error and len(values) == index:
+                block.data = data
+                return build
+    fail(case, label, "no cut ends the arithmetic stream at record %d" % index)
+
+
+def series_cut(build, content_id, records, index):
+    """Ends a lane block 10 bytes short of the end of record index."""
+    series = b"".join((record.bases if content_id == CONTENT_BA else record.quals)
+                      for record in records)
+    end = sum(record.rl for record in records[:index + 1]) - 10
+    replace_series(build, content_id, series[:end])
+
+
+def case_causes():
+    case = Case("causes", 1010, quality_values=12)
+
+    def good(label):
+        case.add_slice(label + "_next", case.build(case.records(2, read_lengths=[40, 70])))
+
+    case.add_slice("ok", case.build(case.records(3)))
+
+    # Huffman: BF code 11 unassigned, FN above 4, core block cut short
+    records = case.records(4)
+    for index, record in enumerate(records):
+        record.bf = (0x63, 0x93)[index & 1]
+    tables = build_huffman_tables(records)
+    tables[TABLE_BF] = [(0x63, 1), (0x93, 2)]
+    build = case.build(records, huffman=tables, core_inject={2: "11"})
+    case.add_slice("huffman_no_match", build, DECODE, records=2, cause=CAUSE_HUFFMAN)
+    good("huffman_no_match")
+
+    records = case.records(3, features=[1, 5, 0])
+    case.add_slice("huffman_fn5", case.build(records), DECODE, records=1, cause=CAUSE_HUFFMAN)
+
+    # A discarded packet and a raw slice right after DECODE
+    stray = case.build(case.records(2))
+    case.add_stray("protocol_after", stray.table_packet(1), True)
+    records = case.records(3, features=[0, 0, 5])
+    case.add_slice("huffman_fn5_late", case.build(records), DECODE, records=2,
+                   cause=CAUSE_HUFFMAN)
+    build = case.build(case.records(2))
+    build.map = PROFILE_MAP[:9] + bytes([3]) + PROFILE_MAP[10:]
+    case.add_slice("map_after", build, MAP)
+
+    records = case.records(6, read_lengths=30)
+    build = case.build(records)
+    core = build.block(CONTENT_CORE)
+    core.data = core.data[:len(core.data) // 2]
+    core.raw_size = len(core.data)
+    case.add_slice("core_short", build, DECODE, cause=CAUSE_HUFFMAN)
+    good("core_short")
+
+    # RL of 0 from a constant table
+    build = case.build(case.records(3, detached=0.0))
+    build.huffman[TABLE_RL] = [(0, 0)]
+    case.add_slice("rl_zero", build, DECODE, records=0, cause=CAUSE_HUFFMAN)
+    good("rl_zero")
+
+    # Arithmetic stream ending at record 3
+    build = arith_short_build(case, "arith_short", case.records(6, read_lengths=60), 3)
+    case.add_slice("arith_short", build, DECODE, records=3, cause=CAUSE_ARITH)
+    good("arith_short")
+
+    # Series: record 2 past the end of either block, bytes missing from
+    # either lane
+    for content_id, name in ((CONTENT_BA, "bases"), (CONTENT_QS, "quals")):
+        records = case.records(4, read_lengths=50)
+        build = case.build(records)
+        series_cut(build, content_id, records, 2)
+        case.add_slice(name + "_past_end", build, DECODE, records=2, cause=CAUSE_SERIES)
+        good(name + "_past_end")
+
+    records = case.records(4, read_lengths=150)
+    build = case.build(records)
+    build.block(CONTENT_BA).data = build.block(CONTENT_BA).data[:16]
+    case.add_slice("bases_missing", build, DECODE, records=0, cause=CAUSE_SERIES)
+    good("bases_missing")
+
+    records = case.records(8, read_lengths=50)
+    build = case.build(records)
+    block = build.block(CONTENT_QS)
+    block.data = block.data[:-6]
+    case.add_slice("quals_missing", build, DECODE, cause=CAUSE_SERIES)
+    good("quals_missing")
+
+    # Lane trailing check: bytes past the last record, with the lane
+    # failing among them, on either lane
+    for content_id, name in ((CONTENT_BA, "bases"), (CONTENT_QS, "quals")):
+        records = case.records(3, read_lengths=[20, 30, 10])
+        build = case.build(records)
+        spare = case.records(2, read_lengths=150)
+        series = b"".join((record.bases if content_id == CONTENT_BA else record.quals)
+                          for record in records + spare)
+        replace_series(build, content_id, series)
+        lane_trail_cut(case, name + "_trail", build, content_id, 60)
+        case.add_slice(name + "_trail", build, DECODE, records=3, cause=CAUSE_TRAIL)
+        good(name + "_trail")
+
+    # The same bytes past the last record with the lane whole
+    records = case.records(3, read_lengths=[20, 30, 10])
+    build = case.build(records)
+    spare = case.records(2, read_lengths=150)
+    replace_series(build, CONTENT_QS, b"".join(record.quals for record in records + spare))
+    case.add_slice("quals_spare", build)
+
+    # Two checks on one record: Huffman before the header checks, and
+    # the arithmetic value before the series. The records before it are
+    # of 255 bases, so that the arithmetic unit has met its end before
+    # the walk reaches the record.
+    records = case.records(5, read_lengths=255, features=[0, 0, 0, 5, 0])
+    build = arith_short_build(case, "huffman_arith", records, 3)
+    case.add_slice("huffman_arith", build, DECODE, records=3, cause=CAUSE_HUFFMAN)
+    good("huffman_arith")
+
+    records = case.records(5, read_lengths=255, features=[0, 0, 0, 5, 0])
+    build = case.build(records)
+    series_cut(build, CONTENT_BA, records, 3)
+    case.add_slice("huffman_series", build, DECODE, records=3, cause=CAUSE_HUFFMAN)
+    good("huffman_series")
+
+    records = case.records(5, read_lengths=255, features=[0] * 5)
+    build = arith_short_build(case, "arith_series", records, 3)
+    series_cut(build, CONTENT_QS, records, 3)
+    case.add_slice("arith_series", build, DECODE, records=3, cause=CAUSE_ARITH)
+
+    # The same at record 0, and at record 1 after a record of one base
+    records = case.records(2, read_lengths=100, features=[0] * 2)
+    build = arith_short_build(case, "arith_first", records, 0)
+    series_cut(build, CONTENT_QS, records, 0)
+    case.add_slice("arith_first", build, DECODE, records=0, cause=CAUSE_ARITH)
+    good("arith_first")
+
+    records = case.records(3, read_lengths=[1, 100, 100], features=[0] * 3)
+    build = arith_short_build(case, "arith_second", records, 1)
+    series_cut(build, CONTENT_QS, records, 1)
+    case.add_slice("arith_second", build, DECODE, records=1, cause=CAUSE_ARITH)
+    good("arith_second")
+
+    # DECODE slices whose records fill 3 to 8 beats, each after a good
+    # slice and before two spacers. With the host stopped before the good
+    # slice's status beat, the FIFO fills up to about the DECODE status.
+    for lengths in ([20], [60], [20, 20], [80], [60, 20]):
+        total = len(lengths)
+        beats = sum(1 + 2 * -(-rl // 32) for rl in lengths)
+        case.add_slice("held%d" % beats, case.build(case.records(2, read_lengths=[40, 70])))
+        records = case.records(total + 1, read_lengths=lengths + [20],
+                               features=[0] * total + [5])
+        case.add_slice("full%d" % beats, case.build(records), DECODE, records=total,
+                       cause=CAUSE_HUFFMAN)
+        for spacer in range(2):
+            case.add_slice("spacer%d_%d" % (beats, spacer),
+                           case.build(case.records(2, read_lengths=[40, 70])))
+
+    # Raw codes and a good slice close the case
+    build = case.build(case.records(3))
+    build.header["n_blocks"] = 5
+    case.add_slice("malformed", build, MALFORMED)
+    build = case.build(case.records(3))
+    build.block(CONTENT_MQ).raw_size = 4
+    case.add_slice("integer", build, INTEGER)
+    case.add_slice("block", case.build(case.records(14, read_lengths=150)), BLOCK)
+    case.add_slice("symbols", case.build(case.records(2), arith_symbols=range(65)), SYMBOLS)
+    case.add_slice("size", pad_to_size(case.build(case.records(3)), MAX_SLICE_BYTES + 1), SIZE)
+    case.add_slice("last", case.build(case.records(2)))
+    return case
+
+
 CASE_BUILDERS = (case_basic, case_workload, case_limits, case_errors, case_resets,
-                 case_long, case_counters, case_pages)
+                 case_long, case_counters, case_pages, case_bases, case_causes)
 
 
 # ----------------------------------------------------------------------
@@ -543,8 +792,9 @@ def main():
         print("%-10s %8d %8d %8d %8d" % (name, len(case.beats), len(result.beats),
                                         len(result.entries), records))
         for entry, expected in zip(result.entries, case.expected):
-            print("    %-22s %-10s records %5d  in %5d+%-4d out %5d+%d" % (
-                expected.label, CODE_NAMES[entry.code], len(entry.records),
+            print("    %-22s %-10s %-8s records %5d  in %5d+%-4d out %5d+%d" % (
+                expected.label, CODE_NAMES[entry.code], CAUSE_NAMES[entry.cause],
+                len(entry.records),
                 entry.in_first, entry.in_count, entry.out_first, entry.out_count))
 
         folder = args.out / name

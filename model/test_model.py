@@ -21,8 +21,10 @@ from cdec_model import (  # noqa: E402
     ALL_KEEP, BLOCK, CONTENT_BA, CONTENT_CORE, CONTENT_MQ, CONTENT_QS, DECODE,
     INTEGER, MALFORMED, MAP, OK, PROFILE_MAP, PROTOCOL, SIZE, SYMBOLS,
     TABLE_AP, TABLE_NP, TABLE_RL, USER_RAW, USER_STATUS, USER_UNDECODED,
+    CORE_RESET, HOST_RESET, USER_RECORD,
+    CAUSE_ARITH, CAUSE_HUFFMAN, CAUSE_NONE, CAUSE_SERIES, CAUSE_TRAIL,
     Beat, ByteReader, HuffmanDecoder, StreamError, arith_decode, decode_stream,
-    parse_table, rans_decode, rans_steps, read_output,
+    parse_table, rans_decode, rans_steps, read_output, reset_status_beat, status_beat,
 )
 from cdec_records import make_records, quality_alphabet  # noqa: E402
 
@@ -518,7 +520,7 @@ def test_protocol_rules():
     assert [entry.code for entry in entries] == [PROTOCOL, OK]
     assert [entry.number for entry in entries] == [0, 1]
     assert items[0] == ("status", {"number": 0, "records": 0, "code": PROTOCOL,
-                                   "record_counter": 0})
+                                   "cause": 0, "record_counter": 0, "bases": 0})
 
     # A configuration packet between a slice and its tables
     packets = first.packets()
@@ -583,6 +585,274 @@ def test_slice_numbers_wrap():
 
 
 # ----------------------------------------------------------------------
+# Bases on status beats
+# ----------------------------------------------------------------------
+
+def status_bytes(beat):
+    return int.from_bytes(beat.data[12:16], "little"), beat.data[16:32]
+
+
+def test_status_bases_sum():
+    records = small_records(50, 3, read_lengths=[100, 40, 255])
+    result = decode_stream(beats_of(encode_slice(records).packets()))
+    bases, tail = status_bytes(result.beats[-1])
+    assert bases == 395 and tail == bytes(16)
+    assert result.beats[-1].data[12:16] == bytes([0x8B, 0x01, 0, 0])
+    assert read_output(result.beats)[-1][1]["bases"] == 395
+
+
+def test_status_bases_largest_block():
+    lengths = [255] * 8 + [8]
+    records = small_records(51, len(lengths), read_lengths=lengths)
+    entry, items = expect_code(encode_slice(records), OK)
+    assert items[-1][1]["bases"] == 2048
+    assert items[-1][1]["records"] == 9
+
+    # one base more is a raw slice
+    records = small_records(51, len(lengths), read_lengths=lengths[:-1] + [9])
+    entry, items = expect_code(encode_slice(records), BLOCK)
+    assert items[-1][1]["bases"] == 0
+
+
+def test_status_bases_decode():
+    records = small_records(52, 8, read_lengths=[50, 20, 70, 30, 50, 60, 40, 80])
+    build = encode_slice(records)
+    core = build.block(CONTENT_CORE)
+    core.data = core.data[:len(core.data) // 2]
+    entry, items = expect_code(build, DECODE)
+    sent = len(entry.records)
+    assert 0 < sent < 8
+    assert items[-1][1]["bases"] == sum(record.rl for record in records[:sent])
+
+
+def test_status_bases_raw_and_protocol():
+    base = small_records(53, 3, read_lengths=[120, 90, 200])
+    builds = []
+    build = encode_slice(base)
+    build.length_field = 4097
+    builds.append((build, SIZE))
+    builds.append((encode_slice(small_records(53, 14, read_lengths=150)), BLOCK))
+    builds.append((encode_slice(base, arith_symbols=range(65)), SYMBOLS))
+    build = encode_slice(base)
+    build.map = bytes(11)
+    builds.append((build, MAP))
+    build = encode_slice(base)
+    build.block(CONTENT_MQ).raw_size = 4
+    builds.append((build, INTEGER))
+    build = encode_slice(base)
+    build.header["n_blocks"] = 5
+    builds.append((build, MALFORMED))
+    for build, code in builds:
+        entry, items = expect_code(build, code)
+        assert items[-1][1]["bases"] == 0, code
+        assert items[-1][1]["records"] == 0, code
+
+    # a discarded packet between two slices with records
+    first = encode_slice(small_records(54, 2, read_lengths=[30, 200]))
+    second = encode_slice(small_records(55, 2, read_lengths=[7, 9]))
+    packets = first.packets() + [second.packets()[1]] + second.packets()
+    entries, items, _ = run_packets(packets)
+    statuses = [item[1] for item in items if item[0] == "status"]
+    assert [status["code"] for status in statuses] == [OK, PROTOCOL, OK]
+    assert [status["bases"] for status in statuses] == [230, 0, 16]
+
+
+def test_reset_status_bases():
+    records = small_records(56, 3, read_lengths=[150, 150, 100])
+    result = decode_stream(beats_of(encode_slice(records, record_counter=77).packets()))
+    entry = result.entries[0]
+
+    # status beat in the FIFO behind the cut record: 2 records, 300 bases
+    beat = reset_status_beat(entry, HOST_RESET, 2)
+    status = read_output([beat])[0][1]
+    assert status == {"number": 0, "records": 2, "code": HOST_RESET, "cause": 0,
+                      "record_counter": 77, "bases": 300}
+    assert beat.user == USER_STATUS and beat.keep == ALL_KEEP and beat.last
+
+    status = read_output([reset_status_beat(entry, CORE_RESET, 0)])[0][1]
+    assert status["bases"] == 0 and status["code"] == CORE_RESET
+    status = read_output([reset_status_beat(entry, CORE_RESET, 3)])[0][1]
+    assert status["bases"] == 400
+
+    records = small_records(57, 3, read_lengths=[100, 40, 255])
+    entry = decode_stream(beats_of(encode_slice(records).packets())).entries[0]
+    assert read_output([reset_status_beat(entry, HOST_RESET, 1)])[0][1]["bases"] == 100
+    try:
+        reset_status_beat(entry, HOST_RESET, 4)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("more records than the slice sends")
+
+    # raw slices keep the undecoded flag and report no bases
+    build = encode_slice(small_records(58))
+    build.map = bytes(11)
+    entry = decode_stream(beats_of(build.packets())).entries[0]
+    beat = reset_status_beat(entry, HOST_RESET, 0)
+    assert beat.user == USER_STATUS | USER_UNDECODED
+    assert status_bytes(beat) == (0, bytes(16))
+
+
+# ----------------------------------------------------------------------
+# Decode causes on status beats
+# ----------------------------------------------------------------------
+
+def expect_cause(build, cause, records=None):
+    entry, items = expect_code(build, DECODE if cause != CAUSE_NONE else OK)
+    assert entry.cause == cause, "got cause %d, expected %d" % (entry.cause, cause)
+    assert items[-1][1]["cause"] == cause
+    if records is not None:
+        assert len(entry.records) == records
+    return entry
+
+
+def arith_cut_at(build, index):
+    """Cuts the arithmetic block so that it runs out at record index."""
+    block = build.block(CONTENT_MQ)
+    for cut in range(1, len(block.data)):
+        values, error = arith_decode(block.data[:-cut], block.raw_size, build.arith_symbols)
+        if error and len(values) == index:
+            block.data = block.data[:-cut]
+            return
+    raise AssertionError("no cut ends the arithmetic stream at record %d" % index)
+
+
+def spread_mq(records, seed):
+    rng = random.Random(seed)
+    for record in records:
+        record.mq = rng.randrange(64)
+    return records
+
+
+def lane_block(build, content_id, values):
+    lane = 0 if content_id == CONTENT_BA else 1
+    table = build_rans_table(values, lane)
+    block = build.block(content_id)
+    block.data = rans_encode(values, table)
+    block.raw_size = len(values)
+    build.tables[lane] = table
+
+
+def test_cause_huffman():
+    # FN above 4, RL of 0, core block cut short
+    expect_cause(encode_slice(small_records(60, 3, features=[1, 5, 0])), CAUSE_HUFFMAN, 1)
+
+    build = encode_slice(small_records(61, 3, detached=0.0))
+    build.huffman[TABLE_RL] = [(0, 0)]
+    expect_cause(build, CAUSE_HUFFMAN, 0)
+
+    build = encode_slice(small_records(63, 8))
+    core = build.block(CONTENT_CORE)
+    core.data = core.data[:len(core.data) // 2]
+    entry = expect_cause(build, CAUSE_HUFFMAN)
+    assert 0 < len(entry.records) < 8
+
+
+def test_cause_arith():
+    records = spread_mq(small_records(64, 6, read_lengths=40), 64)
+    build = encode_slice(records, arith_symbols=range(64))
+    arith_cut_at(build, 2)
+    entry = expect_cause(build, CAUSE_ARITH, 2)
+    assert entry.records == records[:2]
+
+    build = encode_slice(records, arith_symbols=range(64))
+    build.block(CONTENT_MQ).data = build.block(CONTENT_MQ).data[:4]
+    expect_cause(build, CAUSE_ARITH, 0)
+
+
+def test_cause_series():
+    # past the end of either block
+    for content_id in (CONTENT_BA, CONTENT_QS):
+        records = small_records(65, 4, read_lengths=50)
+        build = encode_slice(records)
+        series = b"".join(record.bases if content_id == CONTENT_BA else record.quals
+                          for record in records)
+        lane_block(build, content_id, series[:140])
+        expect_cause(build, CAUSE_SERIES, 2)
+
+    # bytes missing from either lane
+    for content_id in (CONTENT_BA, CONTENT_QS):
+        build = encode_slice(small_records(66, 4, read_lengths=150))
+        build.block(content_id).data = build.block(content_id).data[:16]
+        expect_cause(build, CAUSE_SERIES, 0)
+
+
+def test_cause_trail():
+    # A lane that fails past the bytes of the last record
+    for content_id in (CONTENT_BA, CONTENT_QS):
+        records = small_records(67, 3, read_lengths=[20, 30, 10])
+        spare = small_records(68, 2, read_lengths=150)
+        build = encode_slice(records)
+        series = b"".join(record.bases if content_id == CONTENT_BA else record.quals
+                          for record in records + spare)
+        lane_block(build, content_id, series)
+        entry = expect_cause(build, CAUSE_NONE, 3)
+        block = build.block(content_id)
+        block.data = block.data[:-3]
+        entry = expect_cause(build, CAUSE_TRAIL, 3)
+        assert entry.records == records
+
+
+def test_cause_priority():
+    # Huffman fields come before the header checks of their record
+    records = spread_mq(small_records(69, 5, read_lengths=100, features=[0, 0, 5, 0, 0]), 69)
+    build = encode_slice(records, arith_symbols=range(64))
+    arith_cut_at(build, 2)
+    expect_cause(build, CAUSE_HUFFMAN, 2)
+
+    records = small_records(70, 5, read_lengths=100, features=[0, 0, 5, 0, 0])
+    build = encode_slice(records)
+    lane_block(build, CONTENT_BA, b"".join(record.bases for record in records)[:250])
+    expect_cause(build, CAUSE_HUFFMAN, 2)
+
+    # the arithmetic value before the series
+    records = spread_mq(small_records(71, 5, read_lengths=100), 71)
+    build = encode_slice(records, arith_symbols=range(64))
+    arith_cut_at(build, 2)
+    lane_block(build, CONTENT_QS, b"".join(record.quals for record in records)[:250])
+    expect_cause(build, CAUSE_ARITH, 2)
+
+    # a lane that fails where a record reads is a series stop, not a
+    # trailing one
+    records = small_records(72, 4, read_lengths=100)
+    build = encode_slice(records)
+    block = build.block(CONTENT_QS)
+    block.data = block.data[:-3]
+    expect_cause(build, CAUSE_SERIES)
+
+
+def test_cause_none_elsewhere():
+    entry = expect_cause(encode_slice(small_records(73, 3)), CAUSE_NONE, 3)
+    for code in (HOST_RESET, CORE_RESET):
+        for records in (0, 2):
+            assert reset_status_beat(entry, code, records).data[5:8] == bytes(3)
+
+    build = encode_slice(small_records(74, 3))
+    build.map = bytes(11)
+    entry, items = expect_code(build, MAP)
+    assert entry.cause == CAUSE_NONE and items[-1][1]["cause"] == 0
+
+    stray = (bytes([0x07, 0]), True)
+    entries, items, _ = run_packets([stray])
+    assert items == [("status", {"number": 0, "records": 0, "code": PROTOCOL, "cause": 0,
+                                 "record_counter": 0, "bases": 0})]
+
+    # an abort beat of a DECODE slice carries no cause
+    build = encode_slice(small_records(75, 3, features=[1, 5, 0]))
+    entry = expect_cause(build, CAUSE_HUFFMAN, 1)
+    beat = reset_status_beat(entry, HOST_RESET, 1)
+    assert beat.data[4] == HOST_RESET and beat.data[5:8] == bytes(3)
+
+    for code, cause in ((DECODE, CAUSE_NONE), (OK, CAUSE_TRAIL), (PROTOCOL, CAUSE_ARITH)):
+        try:
+            status_beat(0, 0, code, 0, cause=cause)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("cause %d accepted with code %d" % (cause, code))
+
+
+# ----------------------------------------------------------------------
 # Generated cases
 # ----------------------------------------------------------------------
 
@@ -597,8 +867,8 @@ def read_words(path):
 def test_case_files_decode():
     cases = HERE.parent / "tests" / "cases"
     names = sorted(folder.name for folder in cases.iterdir())
-    assert names == ["basic", "counters", "errors", "limits", "long", "pages",
-                     "resets", "workload"], names
+    assert names == ["bases", "basic", "causes", "counters", "errors", "limits", "long",
+                     "pages", "resets", "workload"], names
     for name in names:
         beats = []
         for word in read_words(cases / name / "in.hex"):
@@ -632,6 +902,14 @@ def test_case_files_decode():
             status = result.beats[entry.out_first + entry.out_count - 1]
             assert status.user & 3 == USER_STATUS
             assert status.data[2:4] == fields[4].to_bytes(2, "little")
+            assert (status.data[4] == DECODE) == (status.data[5] != 0)
+            assert status.data[5] == entry.cause <= CAUSE_TRAIL and status.data[6:8] == bytes(2)
+            headers = [beat for index, beat in enumerate(result.beats[
+                entry.out_first:entry.out_first + entry.out_count - 1])
+                if beat.user & 3 == USER_RECORD and (index == 0 or result.beats[
+                    entry.out_first + index - 1].last)]
+            rl_sum = sum(int.from_bytes(beat.data[8:10], "little") for beat in headers)
+            assert status_bytes(status) == (rl_sum, bytes(16))
         assert in_next == len(beats) and out_next == len(expected)
 
 

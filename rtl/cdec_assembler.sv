@@ -91,6 +91,13 @@ module cdec_assembler (
   localparam logic [3:0] CODE_DECODE     = 4'd7;
   localparam logic [3:0] CODE_HOST_RESET = 4'd8;
 
+  // decode causes, byte 5 of a DECODE status beat
+  localparam logic [2:0] CAUSE_NONE    = 3'd0;
+  localparam logic [2:0] CAUSE_HUFFMAN = 3'd1;
+  localparam logic [2:0] CAUSE_ARITH   = 3'd2;
+  localparam logic [2:0] CAUSE_SERIES  = 3'd3;
+  localparam logic [2:0] CAUSE_TRAIL   = 3'd4;
+
   localparam logic [1:0] TYPE_RECORD = 2'd0;
   localparam logic [1:0] TYPE_RAW    = 2'd1;
   localparam logic [1:0] TYPE_STATUS = 2'd2;
@@ -150,11 +157,14 @@ module cdec_assembler (
   logic         lane_failed;
   logic         arith_failed;
   logic [3:0]   status_code;
+  logic [2:0]   decode_cause;
   logic         slice_raw;
 
   // record walk
   logic [15:0]  record_index;
   logic [15:0]  records_sent;
+  logic [11:0]  bases_sent;
+  logic [7:0]   record_rl;
   logic [2:0]   step;
   logic [1:0]   fp_index;
   logic [15:0]  field_value [7];
@@ -227,6 +237,10 @@ module cdec_assembler (
   logic         freeze_start;
   logic [3:0]   push_count;
   logic [1:0]   beat_kind [16];
+  logic         record_push;
+  logic         sent_clk;
+  logic [7:0]   beat_rl [8];
+  logic [7:0]   walk_rl;
   logic         walking;
   logic [3:0]   walk_position;
   logic [2:0]   walk_entry;
@@ -243,6 +257,7 @@ module cdec_assembler (
   logic [3:0]   open_count;
   logic [15:0]  open_first_slice;
   logic [15:0]  open_records [8];
+  logic [11:0]  open_bases [8];
   logic [31:0]  open_counter [8];
   logic [3:0]   open_index [8];
   logic         open_undecoded [8];
@@ -293,6 +308,33 @@ module cdec_assembler (
     end
   end
 
+  assign record_push = push & out_tlast & (out_tuser[1:0] == TYPE_RECORD);
+
+  // One gate serves the RL of each record end and the bases sent. Both
+  // change at most once a record, and a gate per RL entry would add more
+  // clock pin load than it takes off.
+  cdec_clock_gate u_sent_gate (
+    .clk         (clk),
+    .enable      (record_push | (walk_record_end & (walk_left == '0)) | take_slice | rst),
+    .test_enable (test_enable),
+    .gated_clk   (sent_clk)
+  );
+
+  // RL of each record end in the FIFO. At most eight beats are in the FIFO
+  // between the read count and the push count, so the low three bits of
+  // the push count tell them apart.
+  always_ff @(posedge sent_clk) begin
+    if (rst) begin
+      for (int i = 0; i < 8; i++) begin
+        beat_rl[i] <= '0;
+      end
+    end else if (record_push) begin
+      beat_rl[push_count[2:0]] <= record_rl;
+    end
+  end
+
+  assign walk_rl = beat_rl[walk_position[2:0]];
+
   // Beats still in the FIFO at the snapshot are lost. The walk visits them
   // in order and takes each record they end off its slice's count, so that
   // a HOST_RESET status counts only records the host has accepted.
@@ -341,6 +383,7 @@ module cdec_assembler (
     logic        entry_resend;
     logic        entry_walk;
     logic [15:0] records_q;
+    logic [11:0] bases_q;
     logic [31:0] counter_q;
     logic [3:0]  index_q;
     logic        undecoded_q;
@@ -359,14 +402,17 @@ module cdec_assembler (
     always_ff @(posedge open_clk) begin
       if (rst) begin
         records_q   <= '0;
+        bases_q     <= '0;
         counter_q   <= '0;
         index_q     <= '0;
         undecoded_q <= 1'b0;
       end else if (entry_walk) begin
         records_q <= records_q - 16'd1;
+        bases_q   <= bases_q - {4'd0, walk_rl};
       end else begin
         if (entry_new) begin
           records_q   <= out_tdata[31:16];
+          bases_q     <= out_tdata[107:96];
           counter_q   <= out_tdata[95:64];
           undecoded_q <= out_tuser[3];
         end
@@ -375,6 +421,7 @@ module cdec_assembler (
     end
 
     assign open_records[i]   = records_q;
+    assign open_bases[i]     = bases_q;
     assign open_counter[i]   = counter_q;
     assign open_index[i]     = index_q;
     assign open_undecoded[i] = undecoded_q;
@@ -755,6 +802,7 @@ module cdec_assembler (
       full_data[31:16] = open_records[resend_pointer];
       full_data[39:32] = {4'd0, CODE_HOST_RESET};
       full_data[95:64] = open_counter[resend_pointer];
+      full_data[107:96] = open_bases[resend_pointer];
       full_user        = {4'd0, open_undecoded[resend_pointer], 1'b0, TYPE_STATUS};
       full_slice       = resend_slice;
       full_counter     = open_counter[resend_pointer];
@@ -763,12 +811,15 @@ module cdec_assembler (
       full_data[31:16] = records_sent;
       full_data[39:32] = {4'd0, CODE_HOST_RESET};
       full_data[95:64] = context_counter;
+      full_data[107:96] = bases_sent;
       full_user        = {4'd0, slice_raw, 1'b0, TYPE_STATUS};
     end else begin
       full_data[15:0]  = context_number;
       full_data[31:16] = records_sent;
       full_data[39:32] = {4'd0, status_code};
+      full_data[47:40] = {5'd0, decode_cause};
       full_data[95:64] = context_counter;
+      full_data[107:96] = bases_sent;
       if (status_code >= 4'd1 && status_code <= CODE_MALFORMED) begin
         full_user = {4'd0, 1'b1, 1'b0, TYPE_STATUS};
       end
@@ -838,6 +889,30 @@ module cdec_assembler (
     end
   end
 
+  // The walk decodes the next record's RL while the last beat of this one
+  // can still wait for FIFO room, so the sum takes the RL of the header.
+  // It shares the output register's gate, which every header load opens.
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      record_rl <= '0;
+    end else if (load_header) begin
+      record_rl <= rl_value;
+    end
+  end
+
+  // bases of the records sent
+  always_ff @(posedge sent_clk) begin
+    if (rst) begin
+      bases_sent <= '0;
+    end else if (take_slice) begin
+      bases_sent <= '0;
+    end else if (record_push) begin
+      bases_sent <= bases_sent + {4'd0, record_rl};
+    end else if (walk_record_end & (walk_left == '0)) begin
+      bases_sent <= bases_sent - {4'd0, walk_rl};
+    end
+  end
+
   // ====================================================================
   // Slice sequence
   // ====================================================================
@@ -860,6 +935,7 @@ module cdec_assembler (
       pass_done      <= 1'b0;
       lane_failed    <= 1'b0;
       status_code    <= CODE_OK;
+      decode_cause   <= CAUSE_NONE;
     end else begin
       if ((load_full & !load_resend) | take_fire) begin
         current_open <= 1'b1;
@@ -901,6 +977,7 @@ module cdec_assembler (
               quals_left     <= slice_quals_size;
               raw_left       <= slice_length;
               status_code    <= (slice_kind == KIND_PASS) ? 4'd1 : slice_code;
+              decode_cause   <= CAUSE_NONE;
               if (slice_kind == KIND_STORED && slice_code == CODE_OK) begin
                 state <= S_HUFF_REQ;
               end else if (slice_kind == KIND_STORED && slice_length != 13'd0) begin
@@ -923,8 +1000,9 @@ module cdec_assembler (
           S_HUFF_WAIT: begin
             if (huff_resp_valid) begin
               if (response_bad) begin
-                status_code <= CODE_DECODE;
-                state       <= S_STATUS;
+                status_code  <= CODE_DECODE;
+                decode_cause <= CAUSE_HUFFMAN;
+                state        <= S_STATUS;
               end else begin
                 step <= next_step;
                 if (step == STEP_FP) begin
@@ -937,11 +1015,13 @@ module cdec_assembler (
 
           S_HEADER: begin
             if (!mq_have & !mq_valid & arith_failed) begin
-              status_code <= CODE_DECODE;
-              state       <= S_STATUS;
+              status_code  <= CODE_DECODE;
+              decode_cause <= CAUSE_ARITH;
+              state        <= S_STATUS;
             end else if (!read_fits | bytes_missing) begin
-              status_code <= CODE_DECODE;
-              state       <= S_STATUS;
+              status_code  <= CODE_DECODE;
+              decode_cause <= CAUSE_SERIES;
+              state        <= S_STATUS;
             end else if (load_header) begin
               bases_left   <= bases_left - {4'd0, rl_value};
               quals_left   <= quals_left - {4'd0, rl_value};
@@ -978,8 +1058,9 @@ module cdec_assembler (
                 lane_failed <= 1'b1;
               end
               if (series_quals) begin
-                status_code <= (lane_failed | quals_error) ? CODE_DECODE : CODE_OK;
-                state       <= S_STATUS;
+                status_code  <= (lane_failed | quals_error) ? CODE_DECODE : CODE_OK;
+                decode_cause <= (lane_failed | quals_error) ? CAUSE_TRAIL : CAUSE_NONE;
+                state        <= S_STATUS;
               end else begin
                 series_quals <= 1'b1;
               end

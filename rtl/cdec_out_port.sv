@@ -55,6 +55,10 @@ module cdec_out_port (
   logic         slice_undecoded;
   logic [15:0]  slice_number;
   logic [15:0]  slice_records;
+  logic [11:0]  slice_bases;
+  logic [7:0]   record_rl;
+  logic         record_end;
+  logic [7:0]   end_rl;
   logic [31:0]  slice_counter;
 
   // next output beat
@@ -126,6 +130,20 @@ module cdec_out_port (
     end
   end
 
+  // RL of the record in progress, from its header beat. It and the base
+  // count below share the output register's gate, which every FIFO load
+  // opens.
+  always_ff @(posedge beat_clk) begin
+    if (rst) begin
+      record_rl <= '0;
+    end else if (load_fifo & !packet_open & (fifo_tuser[1:0] == TYPE_RECORD)) begin
+      record_rl <= fifo_tdata[71:64];
+    end
+  end
+
+  assign record_end = (fifo_tuser[1:0] == TYPE_RECORD) & fifo_tlast;
+  assign end_rl     = packet_open ? record_rl : fifo_tdata[71:64];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slice_open      <= 1'b0;
@@ -139,12 +157,25 @@ module cdec_out_port (
       slice_number    <= fifo_slice;
       slice_counter   <= fifo_counter;
       if (fifo_slice != slice_number || !slice_open) begin
-        slice_records <= {15'd0, (fifo_tuser[1:0] == TYPE_RECORD) & fifo_tlast};
-      end else if ((fifo_tuser[1:0] == TYPE_RECORD) & fifo_tlast) begin
+        slice_records <= {15'd0, record_end};
+      end else if (record_end) begin
         slice_records <= slice_records + 16'd1;
       end
     end else if (load_status) begin
       slice_open <= 1'b0;
+    end
+  end
+
+  // bases of the open slice
+  always_ff @(posedge beat_clk) begin
+    if (rst) begin
+      slice_bases <= '0;
+    end else if (load_fifo) begin
+      if (fifo_slice != slice_number || !slice_open) begin
+        slice_bases <= record_end ? {4'd0, end_rl} : 12'd0;
+      end else if (record_end) begin
+        slice_bases <= slice_bases + {4'd0, end_rl};
+      end
     end
   end
 
@@ -169,6 +200,7 @@ module cdec_out_port (
       next_tdata[31:16] = slice_records;
       next_tdata[39:32] = CODE_CORE_RESET;
       next_tdata[95:64] = slice_counter;
+      next_tdata[107:96] = slice_bases;
       next_tuser        = {4'd0, slice_undecoded, 1'b0, TYPE_STATUS};
     end
     if (rst) begin
