@@ -47,11 +47,11 @@
   "bench": {
     "top": "cdec_slice_tb",
     "files": [
-      "tb/cdec_slice_tb.sv"
+      "build/bench/tb/cdec_slice_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

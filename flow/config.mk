@@ -68,7 +68,9 @@ export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY        = 0.60
 export PRE_IO_PLACEMENT_TCL = $(CDEC_ROOT)/flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(CDEC_ROOT)/flow/scan_stitch.tcl
+# The spare cells go in after the scan chains are stitched, so that no
+# chain takes a spare flop.
+export POST_GLOBAL_PLACE_TCL = $(CDEC_ROOT)/flow/place_post.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree

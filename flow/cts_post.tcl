@@ -6,6 +6,28 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------
+
+# The repair rebuilds logic cones up to the input ports, and in a first
+# build it took the buffers of stream inputs into the logic, which left
+# those ports meeting logic directly. The buffers that placement put on
+# the inputs are kept.
+set kept_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match "BUF*" [[$buffer getMaster] getName]]} continue
+  $buffer setDoNotTouch 1
+  incr kept_buffers
+}
+puts "Input port buffers kept through repair: $kept_buffers"
+
+# ----------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------
 

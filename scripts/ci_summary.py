@@ -6,8 +6,7 @@
 import sys
 from pathlib import Path
 
-STEPS = ["model", "function", "function_eco", "function_r2", "rtl_equiv_r2", "patches_r21", "function_r21", "causes_r21",
-         "layout", "equiv", "layout_938", "equiv_938", "layout_r2", "equiv_r2"]
+STEPS = ["model", "function", "bench_runs", "layout", "equiv"]
 
 folder = Path(sys.argv[1])
 passed = []

@@ -123,8 +123,9 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 # ----------------------------------------------------------------------
 
 # design.json holds the twelve runs that a bench may have, so the reset
-# bypass run of test mode is listed here.
+# bypass run of test mode and the resets at the status beats of DECODE
+# slices are listed here.
 [[extra_bench]]
 top      = "cdec_slice_tb"
-files    = ["tb/cdec_slice_tb.sv"]
-plusargs = ["+test=test_mode"]
+files    = ["build/bench/tb/cdec_slice_tb.sv"]
+plusargs = ["+test=test_mode", "+test=causes"]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# place_post_r2.tcl: scan stitch, then spare cells
+# place_post.tcl: scan stitch, then spare cells
 # ----------------------------------------------------------------------
 
 source [file join $::env(CDEC_ROOT) flow scan_stitch.tcl]
