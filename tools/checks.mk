@@ -185,20 +185,30 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 	grep -q '^scan_shift: PASS' $(SCAN_DIR)/sim.log
 
 # ----------------------------------------------------------------------
-# Release 2.1 extra bench run
+# Bench runs beyond sign-off's bench check
 # ----------------------------------------------------------------------
 
-# Resets at DECODE status beats (+test=causes) on release 2.1's patched
-# RTL. Sign-off runs it with coverage and mutants only, so CI runs it
-# here as well, with the files of the release's design file.
-R21_CAUSES_DIR = build/r21/checks/causes
+# Sign-off runs its extra bench runs only under coverage and mutants, so
+# they run here as well, with the files of the design file. Each entry
+# of BENCH_RUNS is one run: its plusargs, with commas for spaces.
+BENCH_RUN_DIR = $(CHECKS_DIR)/bench_runs
+BENCH_RUNS    = +test=test_mode +test=causes
+BENCH_RUN_SIM = $(SIM_EXE) sim --top cdec_slice_tb --seed 1 --threads $(NUM_THREADS)
 
-r21-causes: r21-sources
-	rm -rf $(R21_CAUSES_DIR)
-	mkdir -p $(R21_CAUSES_DIR)
+.PHONY: bench-runs
+
+bench-runs: bench-sources
+	rm -rf $(BENCH_RUN_DIR)
+	mkdir -p $(BENCH_RUN_DIR)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
-	  designs/$(DESIGN_NAME)_r21.json > $(R21_CAUSES_DIR)/files.f
-	printf '%s\n' $(wildcard $(R21_SRC)/rtl/macro_models/*.sv) tests/models/ICGx1_ASAP7_75t_R.v >> $(R21_CAUSES_DIR)/files.f
-	$(SIM_EXE) sim --top cdec_slice_tb --seed 1 --threads $(NUM_THREADS) -f $(R21_CAUSES_DIR)/files.f \
-	  +test=causes +period_ns=1.176 2>&1 | tee $(R21_CAUSES_DIR)/sim.log
-	grep -q '^BENCH PASS' $(R21_CAUSES_DIR)/sim.log
+	  design.json > $(BENCH_RUN_DIR)/files.f
+	printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v >> $(BENCH_RUN_DIR)/files.f
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs=$$(echo "$$run" | tr ',' ' '); \
+	  log=$(BENCH_RUN_DIR)/$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_').log; \
+	  $(BENCH_RUN_SIM) -f $(BENCH_RUN_DIR)/files.f $$plusargs +period_ns=1.176 > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log; then echo "bench run $$plusargs: PASS"; \
+	  else echo "bench run $$plusargs: FAIL ($$log)"; tail -n 5 $$log; status=1; fi; \
+	done; \
+	exit $$status
