@@ -139,6 +139,9 @@ undecodable with code SYMBOLS. The packet must end right after the last
 field, else the slice is undecodable with code MAP. A configuration
 packet applies to the one slice packet that follows it.
 
+The lengths of a table must not over-fill the code space. The sum of
+2^-length over the entries of a table must be at most 1.
+
 2.5 rANS table packet
 ---------------------
 
@@ -159,6 +162,9 @@ Offset     Contents
 160 + 96k  row k, 96 bytes (three beats), for k from 0 to R-1
 ========== ================================================================
 
+A table packet holds at least its first 160 bytes (header, sym and
+order).
+
 A row is a 768-bit little-endian number holding 64 fields of 12 bits;
 field i is bits 12i+11 to 12i. Field 0 holds last, the index of the
 highest symbol with a nonzero frequency in this context. Field i, for
@@ -169,12 +175,13 @@ context with a single successor is stored without loss. Fields above
 last are ignored and are sent as zero.
 
 A context that occurs in the block needs its row. The order of rows is
-free; the encoder sends them in the order in which the decode first
-needs them, because the lane decodes while the rest of the table loads. When S is above
-64 the packet carries no rows (R = 0) and the slice is undecodable with
-code SYMBOLS. The initial context of every state is symbol index 0,
-which is byte 0, so byte 0 always counts among the S symbols even when
-the data has none.
+free. The encoder sends them in the order in which the decode first
+needs them, because the lane decodes while the rest of the table loads.
+For the same reason, rows that one packet loads for the same context
+must be equal. When S is above 64 the packet carries no rows (R = 0)
+and the slice is undecodable with code SYMBOLS. The initial context of
+every state is symbol index 0, which is byte 0, so byte 0 always counts
+among the S symbols even when the data has none.
 
 2.6 Slice packet
 ----------------
@@ -330,13 +337,18 @@ Section Rule
         decodes nothing. A block with N = 0 reads no byte.
 2.7     A lane or arithmetic stream that runs out gives DECODE even when
         every record was sent.
+2.8     An arithmetic step whose renormalization finds no byte is not
+        output, and no later step is taken.
 4.1     The range checks of RL and FN apply to the whole 16-bit value.
 4.1     A record is sent when all of its values were decoded. The walk
-        stops at the first value that is missing.
-5.4     record_counter is reported when the header was read up to it
-        without error, MALFORMED slices included. It is 0 for SIZE and
-        PROTOCOL. Only raw slices set the undecoded flag on their status
-        beat. The slice number wraps at 16 bits.
+        stops at the first value that is missing. The Huffman fields of a
+        record are all read before its MQ value is checked, so a record
+        that fails both gives cause 1 (HUFFMAN).
+5.4     record_counter is reported for every stored slice, MALFORMED ones
+        included. Only an integer error or an n_records out of range, up
+        to record_counter, makes it 0. A length or tkeep error does not.
+        It is 0 for SIZE and PROTOCOL. Only raw slices set the undecoded
+        flag on their status beat. The slice number wraps at 16 bits.
 ======= ======================================================================
 
 3 Resets
@@ -359,26 +371,31 @@ rst_core_n     Every core register returns to its reset value: both
                configuration copies and both block buffers are marked
                empty, and slice and record numbering restart at 0.
                s_axis_tready is low from the first clk_core edge after
-               the assertion until release, and goes high in the first
-               cycle after release at the earliest.
+               the assertion and rises at the third clk_core edge after
+               the release.
                The output FIFO is emptied on both sides. The output stage
                keeps a beat that it presents until it is accepted, then
                ends an unfinished packet with an abort beat, then sends a
                status beat with code CORE_RESET for an open slice.
 rst_host_n     The output stage and the FIFO's read side reset;
                m_axis_tvalid is low from the first clk_host edge after
-               the assertion until the first cycle after release. The core side sees the FIFO
-               full while it sees the host reset. Every open slice is
-               then aborted: a status beat with code HOST_RESET is sent
-               for each, oldest first, and the records of the slice in
-               progress that are not yet sent are dropped. The next slice
-               starts at its first record.
+               the assertion until the first cycle after release.
+               m_axis_tready must be low while rst_host_n is low. The
+               core side sees the FIFO full while it sees the host
+               reset. Every open slice is then aborted: a status beat
+               with code HOST_RESET is sent for each, oldest first, and
+               the records of the slice in progress that are not yet
+               sent are dropped. The next slice starts at its first
+               record.
 both           Everything returns to its reset value; no abort beat and
                no status beat is sent.
 ============== =============================================================
 
 A slice is open from the moment its first beat enters the output FIFO
-until its status beat is accepted on m_axis.
+until its status beat is accepted on m_axis. A host reset treats a
+PROTOCOL beat as an open slice, so a PROTOCOL beat that the reset
+removes before it is accepted is replaced by a HOST_RESET beat with its
+slice number and 0 in every count.
 
 An abort status beat (HOST_RESET or CORE_RESET) has the fields of the
 slice's own status beat: its slice number, the number of records that
@@ -501,6 +518,9 @@ Bits     Meaning
 [7:4]    zero
 ======== ==================================================================
 
+An abort beat has tlast set, tkeep all ones and data zero, and the type
+and undecoded bits of the packet that it ends.
+
 5.2 Record packet
 -----------------
 
@@ -513,7 +533,7 @@ each series are zero.
 Header byte Field (little-endian)
 =========== ===============================================================
 0 to 1      slice number (section 5.4)
-2 to 3      record index within the slice
+2 to 3      record index within the slice, from 0
 4 to 5      BF
 6           CF
 7           MQ
@@ -531,9 +551,11 @@ Header byte Field (little-endian)
 --------------------
 
 An undecodable slice is sent as one packet holding the slice packet's
-bytes as received, with tkeep on its last beat. A malformed packet
-longer than 4096 bytes is cut to its first 4096 bytes. A packet with
-code SIZE is passed through in full.
+bytes as received. A malformed packet longer than 4096 bytes is cut to
+its first 4096 bytes. tkeep is all ones on every beat but the last,
+whose tkeep marks the bytes that the packet counts there (section
+2.10). The exception is a packet with code SIZE, which is passed
+through in full with the tkeep of each beat as received.
 
 5.4 Status beat
 ---------------
@@ -587,8 +609,9 @@ the values in the following table. Cause values 5 to 7 are never sent.
 Cause  Name        Check that ended the slice
 ====== =========== ========================================================
 0      NONE        none, on every beat whose code is not DECODE
-1      HUFFMAN     a Huffman-coded field is out of range or not in the
-                   code, found while the record's fields are read
+1      HUFFMAN     a Huffman-coded field is out of range, not in the
+                   code, or cut by the end of the core block, found while
+                   the record's fields are read
 2      ARITH       the arithmetic stream ran out before the record's MQ
                    value
 3      SERIES      a record's bytes lie past the end of a series block,
