@@ -2,7 +2,9 @@
 // cdec_bbuf_arbiter.sv: block buffers, read windows, slice sequencing
 // ----------------------------------------------------------------------
 
-module cdec_bbuf_arbiter (
+module cdec_bbuf_arbiter #(
+  parameter bit SHARED_LANE = 1'b0
+) (
   input  logic           clk,
   input  logic           rst,
   input  logic           test_enable,
@@ -345,6 +347,7 @@ module cdec_bbuf_arbiter (
   logic [1:0]     lane_entry [2];
   logic [1:0]     lane_has;
   logic [1:0]     lane_early;
+  logic [1:0]     lane_raw;
   logic [1:0]     lane_go;
   logic [1:0]     lane_skip_now;
   logic [1:0]     lane_buffer;
@@ -375,6 +378,9 @@ module cdec_bbuf_arbiter (
   // the assembler has taken entry k - 1, and either the slice is decided or
   // every code known so far is OK. The start may come before the lane has
   // read its table header, and later codes can still turn the slice raw.
+  // Where one lane serves both channels, the lane 1 table waits for the end
+  // of the lane 0 block, so a slice already known to be raw starts with
+  // skip before that table decides it.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       lane_entry[l] = lane_ptr[l][1:0];
@@ -383,8 +389,10 @@ module cdec_bbuf_arbiter (
       lane_skip_now[l] = (q_final[lane_entry[l]] != CODE_OK);
       lane_early[l] = !(hdr_seen[l] && hdr_bad[l]) && (q_kind[lane_entry[l]] == KIND_STORED)
                    && cfg_done[lane_buffer[l]] && (q_final[lane_entry[l]] == CODE_OK);
+      lane_raw[l] = SHARED_LANE && (q_kind[lane_entry[l]] == KIND_STORED)
+                 && cfg_done[lane_buffer[l]] && (q_final[lane_entry[l]] != CODE_OK);
       lane_go[l] = lane_has[l] && !lane_running[l] && (q_kind[lane_entry[l]] != KIND_DISCARD)
-                && (q_decided[lane_entry[l]] || lane_early[l])
+                && (q_decided[lane_entry[l]] || lane_early[l] || lane_raw[l])
                 && (3'(lane_ptr[l] - free_ptr) <= 3'(asm_ptr - free_ptr));
     end
   end

@@ -2,7 +2,9 @@
 // cdec_series_buf.sv: paged series buffer of one rANS lane
 // ----------------------------------------------------------------------
 
-module cdec_series_buf (
+module cdec_series_buf #(
+  parameter bit FILL_LAST_PAGE = 1'b0
+) (
   input  logic           clk,
   input  logic           rst,
   input  logic           test_enable,
@@ -230,8 +232,17 @@ module cdec_series_buf (
   // Write port
   // ====================================================================
 
-  // Words of a released block are accepted and dropped.
-  assign sb_wr_ready = writing[write_slot] & (released[write_slot] | (free_pages != '0));
+  // Words of a released block are accepted and dropped. Where the block
+  // is written whole before its first read (one lane for both series),
+  // only a word that opens a page waits for a free one, so that a block
+  // can fill all 16 pages.
+  if (FILL_LAST_PAGE) begin : g_fill_pool
+    assign sb_wr_ready = writing[write_slot]
+                       & (released[write_slot] | (free_pages != '0) | (write_word[3:0] != 4'd0));
+  end else begin : g_keep_page
+    assign sb_wr_ready = writing[write_slot] & (released[write_slot] | (free_pages != '0));
+  end
+
   assign write_fire  = sb_wr_valid & sb_wr_ready;
   assign write_drop  = released[write_slot] | release_live & (read_slot == write_slot);
   assign write_port  = write_fire & !write_drop;
