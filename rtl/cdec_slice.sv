@@ -320,7 +320,9 @@ module cdec_slice #(
     .arith_count (arith_count)
   );
 
-  cdec_bbuf_arbiter u_bbuf_arbiter (
+  cdec_bbuf_arbiter #(
+    .SHARED_LANE (LANES < 2)
+  ) u_bbuf_arbiter (
     .clk                  (clk_core),
     .rst                  (rst_arbiter),
     .test_enable          (test_enable),
@@ -392,8 +394,9 @@ module cdec_slice #(
   // ====================================================================
 
   // Lane l decodes content id l + 1. The arbiter and the parser serve two
-  // lanes, so a third lane is built but never started, and with one lane
-  // the qualities series has no source.
+  // lanes, so a third lane is built but never started. A single lane
+  // serves both, bases first, and writes the qualities into a series
+  // buffer of their own.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic           table_valid;
     logic           table_ready;
@@ -416,8 +419,95 @@ module cdec_slice #(
     logic [63:0]    sb_wr_data;
     logic [3:0]     sb_wr_count;
     logic           sb_wr_ready;
+    logic           buffer_blk_start;
+    logic           buffer_blk_ready;
+    logic           buffer_blk_abort;
+    logic           buffer_wr_valid;
+    logic           buffer_wr_ready;
 
-    if (l < 2) begin : g_served
+    if (LANES < 2) begin : g_shared
+      logic         role;
+      logic [1:0]   pending;
+      logic         quals_blk_start;
+      logic         quals_blk_ready;
+      logic         quals_blk_abort;
+      logic         quals_wr_valid;
+      logic         quals_wr_ready;
+
+      // Turns of the two channels
+      //
+      // A channel's start waits until the lane's turn comes to it. The turn
+      // passes at the lane's done, after the lane has read the whole table
+      // packet of the turn, and the parser sends the table packets in lane
+      // order, so the next packet always belongs to the new turn.
+      always_ff @(posedge clk_core) begin
+        if (rst_lane[l]) begin
+          role    <= 1'b0;
+          pending <= 2'b00;
+        end else begin
+          for (int v = 0; v < 2; v++) begin
+            if (lane_start[v]) begin
+              pending[v] <= 1'b1;
+            end else if (start && (role == v[0])) begin
+              pending[v] <= 1'b0;
+            end
+          end
+          if (done) begin
+            role <= !role;
+          end
+        end
+      end
+
+      assign start = pending[role];
+
+      // channel select
+      assign table_valid = role ? tbl_valid[1] : tbl_valid[0];
+      assign size        = role ? lane_size[23:12] : lane_size[11:0];
+      assign skip        = role ? lane_skip[1] : lane_skip[0];
+      assign win_data    = role ? lane_win_data[127:64] : lane_win_data[63:0];
+      assign win_count   = role ? lane_win_count[7:4] : lane_win_count[3:0];
+      assign win_end     = role ? lane_win_end[1] : lane_win_end[0];
+
+      assign tbl_ready     = {table_ready & role, table_ready & !role};
+      assign lane_done     = {done & role, done & !role};
+      assign lane_hdr      = {hdr & role, hdr & !role};
+      assign lane_sym_bad  = {sym_bad & role, sym_bad & !role};
+      assign lane_win_take = role ? {win_take, 4'd0} : {4'd0, win_take};
+
+      // series buffer select
+      assign buffer_blk_start = blk_start & !role;
+      assign buffer_blk_abort = blk_abort & !role;
+      assign buffer_wr_valid  = sb_wr_valid & !role;
+      assign quals_blk_start  = blk_start & role;
+      assign quals_blk_abort  = blk_abort & role;
+      assign quals_wr_valid   = sb_wr_valid & role;
+      assign blk_ready        = role ? quals_blk_ready : buffer_blk_ready;
+      assign sb_wr_ready      = role ? quals_wr_ready : buffer_wr_ready;
+
+      cdec_series_buf #(
+        .FILL_LAST_PAGE (1'b1)
+      ) u_quals_series_buf (
+        .clk           (clk_core),
+        .rst           (rst_series[l]),
+        .test_enable   (test_enable),
+        .blk_start     (quals_blk_start),
+        .blk_size      (blk_size),
+        .blk_ready     (quals_blk_ready),
+        .blk_abort     (quals_blk_abort),
+        .sb_wr_valid   (quals_wr_valid),
+        .sb_wr_quarter (sb_wr_quarter),
+        .sb_wr_data    (sb_wr_data),
+        .sb_wr_count   (sb_wr_count),
+        .sb_wr_ready   (quals_wr_ready),
+        .win_data      (quals_win_data),
+        .win_count     (quals_win_count),
+        .win_end       (quals_win_end),
+        .win_avail     (quals_win_avail),
+        .win_error     (quals_win_error),
+        .win_take      (quals_win_take),
+        .blk_release   (quals_release)
+      );
+    end else if (l < 2) begin : g_served
       assign table_valid = tbl_valid[l];
       assign start       = lane_start[l];
       assign size        = lane_size[12 * l +: 12];
@@ -433,6 +523,14 @@ module cdec_slice #(
       assign win_data    = '0;
       assign win_count   = '0;
       assign win_end     = 1'b1;
+    end
+
+    if (LANES >= 2) begin : g_own_buffer
+      assign buffer_blk_start = blk_start;
+      assign buffer_blk_abort = blk_abort;
+      assign buffer_wr_valid  = sb_wr_valid;
+      assign blk_ready        = buffer_blk_ready;
+      assign sb_wr_ready      = buffer_wr_ready;
     end
 
     cdec_rans_lane u_rans_lane (
@@ -465,19 +563,21 @@ module cdec_slice #(
       .sb_wr_ready   (sb_wr_ready)
     );
 
-    cdec_series_buf u_series_buf (
+    cdec_series_buf #(
+      .FILL_LAST_PAGE (LANES < 2)
+    ) u_series_buf (
       .clk           (clk_core),
       .rst           (rst_series[l]),
       .test_enable   (test_enable),
-      .blk_start     (blk_start),
+      .blk_start     (buffer_blk_start),
       .blk_size      (blk_size),
-      .blk_ready     (blk_ready),
-      .blk_abort     (blk_abort),
-      .sb_wr_valid   (sb_wr_valid),
+      .blk_ready     (buffer_blk_ready),
+      .blk_abort     (buffer_blk_abort),
+      .sb_wr_valid   (buffer_wr_valid),
       .sb_wr_quarter (sb_wr_quarter),
       .sb_wr_data    (sb_wr_data),
       .sb_wr_count   (sb_wr_count),
-      .sb_wr_ready   (sb_wr_ready),
+      .sb_wr_ready   (buffer_wr_ready),
       .win_data      (series_win_data[l]),
       .win_count     (series_win_count[l]),
       .win_end       (series_win_end[l]),
@@ -487,22 +587,13 @@ module cdec_slice #(
       .blk_release   (series_release[l])
     );
 
-    if (l < 2) begin : g_return
+    if ((LANES >= 2) && (l < 2)) begin : g_return
       assign tbl_ready[l]              = table_ready;
       assign lane_done[l]              = done;
       assign lane_hdr[l]               = hdr;
       assign lane_sym_bad[l]           = sym_bad;
       assign lane_win_take[4 * l +: 4] = win_take;
     end
-  end
-
-  // An absent second lane takes its table packets and finishes at once.
-  if (LANES < 2) begin : g_no_quals_lane
-    assign tbl_ready[1]       = 1'b1;
-    assign lane_done[1]       = 1'b1;
-    assign lane_hdr[1]        = 1'b1;
-    assign lane_sym_bad[1]    = 1'b0;
-    assign lane_win_take[7:4] = 4'd0;
   end
 
   // ====================================================================
@@ -554,8 +645,6 @@ module cdec_slice #(
   // Record assembler
   // ====================================================================
 
-  // Without a qualities lane every block size reads as zero, so each
-  // decoded slice stops at its first record.
   if (LANES >= 2) begin : g_quals
     assign quals_win_data     = series_win_data[1];
     assign quals_win_count    = series_win_count[1];
@@ -565,13 +654,8 @@ module cdec_slice #(
     assign series_win_take[1] = quals_win_take;
     assign series_release[1]  = quals_release;
     assign quals_size         = slice_quals_size;
-  end else begin : g_no_quals
-    assign quals_win_data  = '0;
-    assign quals_win_count = '0;
-    assign quals_win_end   = 1'b1;
-    assign quals_win_avail = '0;
-    assign quals_win_error = 1'b1;
-    assign quals_size      = '0;
+  end else begin : g_shared_quals
+    assign quals_size = slice_quals_size;
   end
 
   for (genvar l = 2; l < LANES; l++) begin : g_unread
