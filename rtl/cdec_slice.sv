@@ -147,6 +147,7 @@ module cdec_slice #(
   logic [67:0]    desc_rsize;
   logic [15:0]    desc_count;
   logic           desc_ready;
+  logic [3:0]     arbiter_desc_code;
 
   // pass-through
   logic           pt_valid;
@@ -335,7 +336,7 @@ module cdec_slice #(
     .desc_valid           (desc_valid),
     .desc_kind            (desc_kind),
     .desc_buffer          (desc_buffer),
-    .desc_code            (desc_code),
+    .desc_code            (arbiter_desc_code),
     .desc_length          (desc_length),
     .desc_n_records       (desc_n_records),
     .desc_record_counter  (desc_record_counter),
@@ -594,6 +595,28 @@ module cdec_slice #(
       assign lane_sym_bad[l]           = sym_bad;
       assign lane_win_take[4 * l +: 4] = win_take;
     end
+  end
+
+  // Block limit of a single lane
+  //
+  // A single lane writes the bases block whole before the assembler can
+  // start a record, so nothing drains the pool while it is written. A
+  // bases block of 2,043, 2,046 or 2,047 symbols takes 17 pages and could
+  // never be written whole, so its slice is sent raw with code BLOCK.
+  // Codes 0 and 5 (OK and INTEGER) rank below BLOCK, the others above it.
+  if (LANES < 2) begin : g_page_limit
+    logic [16:0] bases_raw_size;
+    logic        bases_over;
+    logic        code_below;
+
+    assign bases_raw_size = desc_rsize[33:17];
+    assign bases_over     = (bases_raw_size == 17'd2043) | (bases_raw_size == 17'd2046)
+                          | (bases_raw_size == 17'd2047);
+    assign code_below     = (desc_code == 4'd0) | (desc_code == 4'd5);
+
+    assign arbiter_desc_code = (bases_over && code_below) ? 4'd2 : desc_code;
+  end else begin : g_any_block
+    assign arbiter_desc_code = desc_code;
   end
 
   // ====================================================================
