@@ -34,11 +34,13 @@ value, takes bases, qualities and MQ from the series buffers and writes
 them on m_axis in the clk_host domain.
 
 The lane count is the parameter LANES, which elaborates from 1 to 3.
-Each lane adds three table macros, which gives 2 + 3 x LANES + 3 macros.
-The block is built with two lanes, one for bases and one for qualities,
+Each lane adds three table macros, and the three series buffers are
+built at every lane count, which gives 2 + 3 x LANES + 3 macros. The
+block is built with two lanes, one for bases and one for qualities,
 because the record rate of section 6 needs both series decoded in
-parallel. One lane would halve that rate, and a third lane has no series
-to decode in the record profile.
+parallel. A single lane decodes the bases block of each slice and then
+its qualities block, which halves that rate (section 3.3 gives its
+rules). A third lane has no series to decode in the record profile.
 
 2 Clocks, resets and modes
 ==========================
@@ -237,6 +239,37 @@ written whole, and the assembler drains it without help from the lane.
 Its pages return as they are read and the rest at its release, so the
 newer block waits at most until then, and the count above holds for it.
 
+With one lane (LANES = 1) the lane serves the two lane channels in turn:
+the lane 0 table packet and the bases block of a slice, then the lane 1
+table packet and the qualities block, each block into its own series
+buffer (the qualities buffer is g_lane[0].g_shared.u_quals_series_buf).
+The lane 1 table packet is held on s_axis until the bases block has
+ended. The turn passes only once the lane has read its whole table
+packet, and the new packet's header clears every row valid bit, so no
+row of the bases table serves the qualities. A slice that is known to be
+raw before its lane 1 table packet starts the bases turn with skip, so
+that the packet is read and decides the slice.
+
+The assembler starts no record of a slice until the qualities block
+holds its bytes, so the bases block must be written whole without the
+pages that the assembler returns. Both series buffers of this build
+therefore take a word that continues a page while no page is free, and
+only a word that opens a page waits for one. A block of up to 16 pages
+then fits, but blocks of 2,043, 2,046 and 2,047 symbols take 17 (table
+above). With one lane, a slice whose bases block (content id 1) has a
+raw_size of 2043, 2046 or 2047 is therefore undecodable with code BLOCK,
+ranked as BLOCK among the raw codes (cdec_slice interface datasheet,
+section 2.10). The qualities block decodes while the assembler drains
+it, as with two lanes, and has no such limit.
+
+The bases block of the next slice can start while the assembler still
+drains the previous slice. Both series of that slice are then written
+whole, so the assembler drains them without the lane, and the new block
+waits for pages at most until their release. The lane 1 table packet of
+the next slice waits on s_axis until that bases block has ended, so
+while m_axis holds a slice back, s_axis can stop at the next slice's
+lane 1 table packet, which two lanes would accept.
+
 3.4 Lane tables
 ---------------
 
@@ -305,7 +338,7 @@ u_config. The requirement's estimate was about 50,000 instances, and
 the plan's estimates added up to 56,500. The measured count is far
 from both, so the planned size is corrected to about 86,000 cells. The
 lane count does not follow the cell count, because it is
-fixed by the record rate. One lane would decode bases and qualities one
+fixed by the record rate. One lane decodes bases and qualities one
 after the other, about 2 x 225 = 450 cycles per record (section 5.1),
 against the goal of 236 cycles. Synthesis uses LVT cells first, and
 SLVT cells may make up at most 28% of the instances.
