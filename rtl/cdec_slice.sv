@@ -427,7 +427,7 @@ module cdec_slice #(
     logic           buffer_wr_ready;
 
     if (LANES < 2) begin : g_shared
-      logic         role;
+      logic         turn;
       logic [1:0]   pending;
       logic         quals_blk_start;
       logic         quals_blk_ready;
@@ -443,47 +443,47 @@ module cdec_slice #(
       // order, so the next packet always belongs to the new turn.
       always_ff @(posedge clk_core) begin
         if (rst_lane[l]) begin
-          role    <= 1'b0;
+          turn    <= 1'b0;
           pending <= 2'b00;
         end else begin
           for (int v = 0; v < 2; v++) begin
             if (lane_start[v]) begin
               pending[v] <= 1'b1;
-            end else if (start && (role == v[0])) begin
+            end else if (start && (turn == v[0])) begin
               pending[v] <= 1'b0;
             end
           end
           if (done) begin
-            role <= !role;
+            turn <= !turn;
           end
         end
       end
 
-      assign start = pending[role];
+      assign start = pending[turn];
 
       // channel select
-      assign table_valid = role ? tbl_valid[1] : tbl_valid[0];
-      assign size        = role ? lane_size[23:12] : lane_size[11:0];
-      assign skip        = role ? lane_skip[1] : lane_skip[0];
-      assign win_data    = role ? lane_win_data[127:64] : lane_win_data[63:0];
-      assign win_count   = role ? lane_win_count[7:4] : lane_win_count[3:0];
-      assign win_end     = role ? lane_win_end[1] : lane_win_end[0];
+      assign table_valid = turn ? tbl_valid[1] : tbl_valid[0];
+      assign size        = turn ? lane_size[23:12] : lane_size[11:0];
+      assign skip        = turn ? lane_skip[1] : lane_skip[0];
+      assign win_data    = turn ? lane_win_data[127:64] : lane_win_data[63:0];
+      assign win_count   = turn ? lane_win_count[7:4] : lane_win_count[3:0];
+      assign win_end     = turn ? lane_win_end[1] : lane_win_end[0];
 
-      assign tbl_ready     = {table_ready & role, table_ready & !role};
-      assign lane_done     = {done & role, done & !role};
-      assign lane_hdr      = {hdr & role, hdr & !role};
-      assign lane_sym_bad  = {sym_bad & role, sym_bad & !role};
-      assign lane_win_take = role ? {win_take, 4'd0} : {4'd0, win_take};
+      assign tbl_ready     = {table_ready & turn, table_ready & !turn};
+      assign lane_done     = {done & turn, done & !turn};
+      assign lane_hdr      = {hdr & turn, hdr & !turn};
+      assign lane_sym_bad  = {sym_bad & turn, sym_bad & !turn};
+      assign lane_win_take = turn ? {win_take, 4'd0} : {4'd0, win_take};
 
       // series buffer select
-      assign buffer_blk_start = blk_start & !role;
-      assign buffer_blk_abort = blk_abort & !role;
-      assign buffer_wr_valid  = sb_wr_valid & !role;
-      assign quals_blk_start  = blk_start & role;
-      assign quals_blk_abort  = blk_abort & role;
-      assign quals_wr_valid   = sb_wr_valid & role;
-      assign blk_ready        = role ? quals_blk_ready : buffer_blk_ready;
-      assign sb_wr_ready      = role ? quals_wr_ready : buffer_wr_ready;
+      assign buffer_blk_start = blk_start & !turn;
+      assign buffer_blk_abort = blk_abort & !turn;
+      assign buffer_wr_valid  = sb_wr_valid & !turn;
+      assign quals_blk_start  = blk_start & turn;
+      assign quals_blk_abort  = blk_abort & turn;
+      assign quals_wr_valid   = sb_wr_valid & turn;
+      assign blk_ready        = turn ? quals_blk_ready : buffer_blk_ready;
+      assign sb_wr_ready      = turn ? quals_wr_ready : buffer_wr_ready;
 
       cdec_series_buf #(
         .FILL_LAST_PAGE (1'b1)
