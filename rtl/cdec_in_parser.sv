@@ -35,6 +35,7 @@ module cdec_in_parser (
   output logic [1:0]     tbl_valid,
   output logic [255:0]   tbl_data,
   output logic           tbl_last,
+  output logic           tbl_full,
   input  logic [1:0]     tbl_ready,
   output logic [1:0]     tbl_end,
   output logic           tbl_sym_bad,
@@ -332,6 +333,7 @@ module cdec_in_parser (
   assign tbl_valid = fwd_tbl & {2{main_valid}};
   assign tbl_data = main_data;
   assign tbl_last = main_last;
+  assign tbl_full = main_keep[31];
 
   assign pt_valid = fwd_pt && main_valid;
   assign pt_data = main_data;

@@ -11,6 +11,7 @@ module cdec_rans_lane (
   input  logic           tbl_valid,
   input  logic [255:0]   tbl_data,
   input  logic           tbl_last,
+  input  logic           tbl_full,
   output logic           tbl_ready,
 
   // Block control
@@ -252,7 +253,8 @@ module cdec_rans_lane (
   // ====================================================================
 
   // Beat 3 of a row is written straight into the macros, so it is only
-  // accepted in a cycle where stage F1 does not read them.
+  // accepted in a cycle where stage F1 does not read them. A row whose
+  // third beat is short, cut by the packet end, is not written.
   always_comb begin
     case (tbl_state)
       TBL_ROWS: tbl_ready = (row_beat != 2'd2) | !table_read;
@@ -269,7 +271,8 @@ module cdec_rans_lane (
   assign order1_fire = tbl_fire & (tbl_state == TBL_ORDER1);
   assign stage0_fire = tbl_fire & (tbl_state == TBL_ROWS) & (row_beat == 2'd0);
   assign stage1_fire = tbl_fire & (tbl_state == TBL_ROWS) & (row_beat == 2'd1);
-  assign row_write   = tbl_fire & (tbl_state == TBL_ROWS) & (row_beat == 2'd2) & (row_index < row_limit);
+  assign row_write   = tbl_fire & (tbl_state == TBL_ROWS) & (row_beat == 2'd2) & (row_index < row_limit)
+                     & tbl_full;
   assign write_row   = order[6 * row_index[5:0] +: 6];
 
   always_ff @(posedge clk) begin

@@ -129,6 +129,7 @@ module cdec_slice #(
   logic [1:0]     tbl_valid;
   logic [255:0]   tbl_data;
   logic           tbl_last;
+  logic           tbl_full;
   logic [1:0]     tbl_ready;
   logic [1:0]     tbl_end;
   logic           tbl_sym_bad;
@@ -277,6 +278,7 @@ module cdec_slice #(
     .tbl_valid           (tbl_valid),
     .tbl_data            (tbl_data),
     .tbl_last            (tbl_last),
+    .tbl_full            (tbl_full),
     .tbl_ready           (tbl_ready),
     .tbl_end             (tbl_end),
     .tbl_sym_bad         (tbl_sym_bad),
@@ -442,6 +444,7 @@ module cdec_slice #(
       .tbl_valid     (table_valid),
       .tbl_data      (tbl_data),
       .tbl_last      (tbl_last),
+      .tbl_full      (tbl_full),
       .tbl_ready     (table_ready),
       .lane_start    (start),
       .lane_size     (size),
