@@ -3,6 +3,7 @@
   "files": [
     "rtl/cdec_sync.sv",
     "rtl/cdec_reset_sync.sv",
+    "rtl/cdec_reset_view.sv",
     "rtl/cdec_clock_gate.sv",
     "rtl/cdec_sram_256x128.sv",
     "rtl/cdec_sram_64x256.sv",

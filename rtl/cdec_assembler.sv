@@ -269,9 +269,10 @@ module cdec_assembler (
   // Host reset tracking
   // ====================================================================
 
-  // The read count keeps following the host side for several cycles into
-  // a host reset. It is taken at the snapshot and ignored until the reset
-  // ends, because the host side then clears its pointer.
+  // The read count keeps following the host side into a host reset until
+  // the output FIFO holds it at zero from the reset's eighth cycle on. It
+  // is taken at the snapshot, in the seventh, and ignored until the reset
+  // ends.
   always_ff @(posedge clk) begin
     if (rst | !host_reset) begin
       hold_count <= '0;

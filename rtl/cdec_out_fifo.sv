@@ -42,11 +42,14 @@ module cdec_out_fifo (
   // ====================================================================
 
   // write side
-  logic             write_clear;
+  logic             write_hold;
   logic             push;
   logic             full;
   logic [3:0]       write_pointer;
   logic [3:0]       write_gray;
+  logic [2:0]       peer_count;
+  logic             read_view_hold;
+  logic             read_hold_sync;
   logic [3:0]       read_gray_sync;
   logic [3:0]       read_count;
   logic [WIDTH-1:0] write_word;
@@ -54,8 +57,8 @@ module cdec_out_fifo (
 
   // read side
   logic             read_clear;
-  logic             commit_clear;
-  logic [3:0]       reset_hold;
+  logic             read_hold;
+  logic             read_view_hold_sync;
   logic [3:0]       fetch_pointer;
   logic [3:0]       commit_pointer;
   logic [3:0]       read_gray;
@@ -66,15 +69,18 @@ module cdec_out_fifo (
   // Write side
   // ====================================================================
 
-  assign write_clear = wr_rst | wr_peer_rst;
+  assign write_hold = wr_rst | wr_peer_rst;
 
   // full while the core side sees either reset
-  assign full     = ((write_pointer ^ read_count) == 4'b1000) | write_clear;
+  assign full     = ((write_pointer ^ read_count) == 4'b1000) | write_hold;
   assign wr_ready = !full;
   assign push     = wr_valid & !full;
 
+  // The write pointer returns to zero only while the read side is seen
+  // held, because the read side's synchronizer must never sample a step
+  // that is not a Gray step.
   always_ff @(posedge wr_clk) begin
-    if (write_clear) begin
+    if (write_hold & read_hold_sync) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (push) begin
@@ -83,20 +89,43 @@ module cdec_out_fifo (
     end
   end
 
-  // The read pointer synchronizer is cleared by the core reset only. During
-  // a host reset it keeps following the commit pointer, which the read side
-  // holds for a few cycles, so the assembler sees every accepted beat.
+  cdec_sync #(
+    .WIDTH (1)
+  ) u_read_hold_sync (
+    .clk (wr_clk),
+    .rst (1'b0),
+    .d   (read_hold),
+    .q   (read_hold_sync)
+  );
+
+  // host reset age
+  always_ff @(posedge wr_clk) begin
+    if (!wr_peer_rst) begin
+      peer_count <= '0;
+    end else if (peer_count != 3'd7) begin
+      peer_count <= peer_count + 3'd1;
+    end
+  end
+
+  // The view of the read pointer is held at zero through a core reset, and
+  // through a host reset from its eighth cycle on, after the assembler has
+  // taken its count of accepted beats in the seventh. The read side returns
+  // its pointer to zero only once it sees this hold.
+  always_ff @(posedge wr_clk) begin
+    read_view_hold <= wr_rst | (wr_peer_rst & (peer_count >= 3'd6));
+  end
+
   cdec_sync #(
     .WIDTH (4)
   ) u_read_pointer_sync (
     .clk (wr_clk),
-    .rst (wr_rst),
+    .rst (read_view_hold),
     .d   (read_gray),
     .q   (read_gray_sync)
   );
 
   always_ff @(posedge wr_clk) begin
-    if (wr_rst) begin
+    if (read_view_hold) begin
       read_count <= '0;
     end else begin
       read_count[3] <= read_gray_sync[3];
@@ -112,14 +141,16 @@ module cdec_out_fifo (
   // Storage
   // ====================================================================
 
-  assign write_word = write_clear ? '0 : {wr_counter, wr_slice, wr_tlast, wr_tuser, wr_tkeep, wr_tdata};
+  // No reset clears the words. The read side takes a word only after the
+  // synchronized write pointer shows it written.
+  assign write_word = {wr_counter, wr_slice, wr_tlast, wr_tuser, wr_tkeep, wr_tdata};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic             entry_enable;
     logic [WIDTH-1:0] entry_data;
 
-    assign entry_enable = (push & (write_pointer[2:0] == i)) | write_clear;
+    assign entry_enable = push & (write_pointer[2:0] == i);
 
     cdec_clock_gate u_entry_gate (
       .clk         (wr_clk),
@@ -141,18 +172,19 @@ module cdec_out_fifo (
 
   assign read_clear = rd_rst | rd_peer_rst;
 
-  // host reset age
+  // read side held, for the write side
   always_ff @(posedge rd_clk) begin
-    if (rd_rst) begin
-      reset_hold <= {reset_hold[2:0], 1'b1};
-    end else begin
-      reset_hold <= '0;
-    end
+    read_hold <= read_clear;
   end
 
-  // The commit pointer is cleared four cycles into a host reset, long enough
-  // for its last value to reach the write side before it returns to zero.
-  assign commit_clear = rd_peer_rst | (rd_rst & reset_hold[3]);
+  cdec_sync #(
+    .WIDTH (1)
+  ) u_read_view_hold_sync (
+    .clk (rd_clk),
+    .rst (1'b0),
+    .d   (read_view_hold),
+    .q   (read_view_hold_sync)
+  );
 
   cdec_sync #(
     .WIDTH (4)
@@ -178,8 +210,11 @@ module cdec_out_fifo (
     end
   end
 
+  // The commit pointer keeps its value into a reset until the write side
+  // is seen holding its view of it, so that the assembler counts every
+  // accepted beat and the write side never samples the return to zero.
   always_ff @(posedge rd_clk) begin
-    if (commit_clear) begin
+    if (read_clear & read_view_hold_sync) begin
       commit_pointer <= '0;
       read_gray      <= '0;
     end else if (rd_accept & !read_clear) begin

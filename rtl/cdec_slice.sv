@@ -36,6 +36,7 @@ module cdec_slice #(
 
   logic rst_core;
   logic rst_host;
+  logic rst_out_fifo;
   logic host_reset_core;
   logic core_reset_host;
   logic test_enable;
@@ -54,29 +55,42 @@ module cdec_slice #(
     .rst       (rst_host)
   );
 
-  // each domain's view of the other reset
-  cdec_reset_sync u_host_reset_core_sync (
-    .clk       (clk_core),
-    .rst_n     (rst_host_n),
-    .test_mode (test_mode),
-    .rst       (host_reset_core)
+  // Each domain's view of the other reset is that domain's own reset,
+  // taken through one synchronizer register, so that all of its users,
+  // which keep running through that reset, see the assertion and the
+  // release at the same edge.
+  cdec_reset_view u_host_reset_core_sync (
+    .clk        (clk_core),
+    .source_rst (rst_host),
+    .test_mode  (test_mode),
+    .rst        (host_reset_core)
   );
 
-  cdec_reset_sync u_core_reset_host_sync (
-    .clk       (clk_host),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .rst       (core_reset_host)
+  cdec_reset_view u_core_reset_host_sync (
+    .clk        (clk_host),
+    .source_rst (rst_core),
+    .test_mode  (test_mode),
+    .rst        (core_reset_host)
+  );
+
+  // The write side of the output FIFO takes the core reset the same way.
+  // A push in the cycle of the assertion then moves the write pointer,
+  // which the running host side reads, exactly when it writes the word.
+  cdec_reset_view u_core_reset_fifo_sync (
+    .clk        (clk_core),
+    .source_rst (rst_core),
+    .test_mode  (test_mode),
+    .rst        (rst_out_fifo)
   );
 
   assign test_enable = scan_en | test_mode;
 
   // Core reset tree
   //
-  // Every core unit but the parser and the write side of the output FIFO
-  // takes the reset a cycle later from a register of its own, which splits
-  // the reset fan-out. s_axis_tready and the FIFO's full flag must follow a
-  // reset from its first edge, and the parser delays it for its other flops.
+  // Every other core unit but the parser takes the reset a cycle later
+  // from a register of its own, which splits the reset fan-out.
+  // s_axis_tready must follow a reset from its first edge, and the parser
+  // delays it for its other flops.
   logic             rst_config;
   logic             rst_arbiter;
   logic             rst_huffman;
@@ -650,7 +664,7 @@ module cdec_slice #(
   cdec_out_fifo u_out_fifo (
     .test_enable   (test_enable),
     .wr_clk        (clk_core),
-    .wr_rst        (rst_core),
+    .wr_rst        (rst_out_fifo),
     .wr_peer_rst   (host_reset_core),
     .wr_valid      (out_valid),
     .wr_ready      (out_ready),
