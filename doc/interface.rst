@@ -346,11 +346,14 @@ Section Rule
 -------------------
 
 Both resets are asserted asynchronously and released synchronously to
-their own clock through a two-stage synchronizer. Each reset must stay
-asserted for at least 16 clk_host cycles (32 ns, which is more than 27
-clk_core cycles). That covers both synchronizers, the cross-domain
-reset handshake (four cycles of the other clock) and the output FIFO
-clear.
+their own clock through a two-stage synchronizer. Each domain sees the
+other domain's reset through two more stages on its own clock, at the
+second or third edge after that reset asserts and after it releases.
+Each reset must stay asserted for at least 16 clk_host cycles (32 ns,
+which is more than 27 clk_core cycles). That covers the synchronizers
+into the other domain and back, through which the output FIFO's pointers
+return to zero, and the seven clk_core cycles in which the core side
+counts the beats that the host accepted before a host reset.
 
 ============== =============================================================
 Reset          Effect
@@ -384,9 +387,15 @@ An abort status beat (HOST_RESET or CORE_RESET) has the fields of the
 slice's own status beat: its slice number, the number of records that
 were accepted whole, its record_counter, and the undecoded flag when
 the slice is raw. Each reset gives at most one CORE_RESET status beat.
-The output stage sees a core reset through a two-stage synchronizer,
-so beats already presented within six clk_host cycles of the
-assertion may still transfer before the abort beat.
+The output stage sees a core reset at the second or third clk_host
+edge after rst_core_n falls. Beats that it takes from the FIFO up to
+that edge may still transfer before the abort beat. The core side sees
+a host reset at the second or third clk_core edge after rst_host_n
+falls, and a beat can still enter the output FIFO up to that edge. A
+slice whose first beat enters the FIFO within the first three clk_core
+cycles after rst_host_n falls is therefore open and gets a HOST_RESET
+status beat. So does a slice whose first beat is still waiting to enter
+the FIFO at that edge, with no records.
 
 3.2 Test mode
 -------------

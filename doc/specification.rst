@@ -68,43 +68,98 @@ handshakes in both directions.
 ----------
 
 Both resets are asynchronous and active low. Each is asserted at once
-and released through a two-stage reset synchronizer in its own domain.
-All other flip-flops have a synchronous reset from that synchronizer,
-because the ASAP7 scan flip-flop has no asynchronous reset. Both clocks
-must therefore run while a reset is asserted. In test_mode the
-synchronizer is bypassed and the reset port drives the reset directly,
-so that the tester controls it.
+and released through a two-stage reset synchronizer in its own domain
+(cdec_reset_sync). All other flip-flops have a synchronous reset from
+that synchronizer, because the ASAP7 scan flip-flop has no asynchronous
+reset. Both clocks must therefore run while a reset is asserted. In
+test_mode the synchronizer is bypassed and the reset port drives the
+reset directly, so that the tester controls it.
 
-Each reset also reaches the other domain through a two-stage
-synchronizer, and the output FIFO is held empty on both sides while
-either reset is active. What the host sees after each reset is stated in
-the cdec_slice interface datasheet (section 3.1).
+The synchronizer's output reaches its registers within the cycle of the
+assertion, but not always at one edge. That is harmless for registers
+that the reset holds for the whole minimum length. Logic that keeps
+running through a reset, and the pointers that a running domain reads,
+take the reset instead through a reset view (cdec_reset_view). A view is
+two flip-flops on the receiving clock that sample a domain's
+synchronized reset. It asserts and releases at the second or third edge
+of that clock after the source reset changes, and every user takes its
+second flip-flop, so that all of them act at the same edge. In test_mode
+a view passes the source reset straight through. The following table
+lists the views.
 
-The minimum reset length must cover the following steps, counted from
-assertion. Two edges of the reset's clock reach all flip-flops,
-including banks behind clock gates, even when the reset is asserted just
-before an edge. The handshake is the capture, two synchronizer stages
-and the register that acts on the reset in the other domain. The FIFO is
-clear once the pointer cleared on the other side has passed back through
-the synchronizer of the reset domain. A Gray pointer change that is in
-flight at assertion needs one more pass in each direction. The following
-table adds these steps for each reset.
+===============  ========  ========  ===================================================
+View             Clock     Source    Users (port)
+===============  ========  ========  ===================================================
+host_reset_core  clk_core  rst_host  assembler (host_reset), FIFO write side
+                                     (wr_peer_rst)
+core_reset_host  clk_host  rst_core  FIFO read side (rd_peer_rst), cdec_out_port
+                                     (core_reset)
+rst_out_fifo     clk_core  rst_core  FIFO write side (wr_rst)
+===============  ========  ========  ===================================================
+
+The FIFO write side takes its own core reset through a view because the
+host side keeps reading the write pointer during a core reset. A push in
+the cycle of the assertion then moves the pointer exactly when it
+writes its word.
+
+No reset clears the words of the output FIFO. It is emptied by returning
+both pointers to zero, each only while the side that reads it is held,
+so that a running side never samples a step that is not a Gray step.
+Each side reports its hold to the other through a flag register and a
+two-stage synchronizer, as the following table gives.
+
+==============  ========  ===========================================  ==========================================
+Flag            Clock     Set while                                    Acting registers on the other side
+==============  ========  ===========================================  ==========================================
+read_hold       clk_host  either reset holds the read side, whose      write_pointer and write_gray return to 0
+                          write pointer synchronizer is then held at   while the write side holds and sees the
+                          0                                            flag
+read_view_hold  clk_core  rst_out_fifo is set, or host_reset_core      commit_pointer and read_gray return to 0
+                          from its eighth cycle on. The read pointer   while the read side is held and sees the
+                          synchronizer and read count are then held    flag
+                          at 0.
+==============  ========  ===========================================  ==========================================
+
+Through the first seven cycles of a host reset the write side's read
+count keeps following the commit pointer, and the assembler takes it in
+the seventh, so that a HOST_RESET status counts every beat that the host
+accepted. The read side takes a word only after its synchronized write
+pointer shows it written, so the output stage never loads a word that
+was not written. What the host sees after each reset is stated in the
+cdec_slice interface datasheet (section 3.1).
+
+The minimum reset length must cover the longest chain of steps from the
+assertion to the register that acts last, which for a host reset is the
+commit pointer and for a core reset the write pointer. Each chain is the
+capture and two synchronizer stages into the other domain, the cycles up
+to the flag register there, the capture and two stages of the flag back,
+and the acting register. A Gray pointer change in flight at the
+assertion reaches the write side's read count within four clk_core
+cycles, inside the assembler's seven, so it needs no step of its own.
+The own domain's synchronizer, the units' reset registers and the
+register banks behind clock gates need at most three edges of the
+reset's clock, in parallel with the chain. The following table adds the
+steps for each reset.
 
 ======================================  ===================  ===================
 Step                                    rst_host_n alone     rst_core_n alone
 ======================================  ===================  ===================
-reset synchronizer and gated banks      2 clk_host, 4.0 ns   2 clk_core, 2.4 ns
-handshake into the other domain         4 clk_core, 4.7 ns   4 clk_host, 8.0 ns
-cleared pointer back into the domain    4 clk_host, 8.0 ns   4 clk_core, 4.7 ns
-pointer change in flight                4 + 4 cycles,        4 + 4 cycles,
-                                        12.7 ns              12.7 ns
-total                                   29.4 ns              27.8 ns
+capture and two stages into the other   3 clk_core, 3.5 ns   3 clk_host, 6.0 ns
+domain
+cycles up to the flag register          7 clk_core, 8.2 ns   1 clk_host, 2.0 ns
+capture and two stages of the flag      3 clk_host, 6.0 ns   3 clk_core, 3.5 ns
+back
+acting pointer register                 1 clk_host, 2.0 ns   1 clk_core, 1.2 ns
+total                                   19.7 ns              12.7 ns
 ======================================  ===================  ===================
 
-The longer total, 29.4 ns, rounds up to the minimum length that the
-interface datasheet states, 16 clk_host cycles (32 ns, or 27.2 clk_core
-cycles). The same length applies to each reset alone and to both
-together.
+The core reset's other chain, through rst_out_fifo, read_view_hold and
+the commit pointer, also takes 12.7 ns. The longer total, 19.7 ns, lies
+within the minimum length that the interface datasheet states, 16
+clk_host cycles (32 ns, or 27.2 clk_core cycles), which leaves 12.3 ns
+for clock uncertainty and the spread of the reset ports. The same length
+applies to each reset alone and to both together, since the chains then
+run at once and none is longer.
 
 2.3 Modes
 ---------
