@@ -78,7 +78,7 @@ set_output_delay {*}$core_reference -min 0              $scan_out_ports
 # ----------------------------------------------------------------------
 
 # Each bound is one clk_core period from launch to capture, without the
-# tree's latency. The resets cross from their ports, in each mode's file.
+# tree's latency. The reset ports are bounded in each mode's file.
 set crossing_bound 1176
 
 # FIFO write pointer: Gray code into the clk_host synchronizer, so at
@@ -100,6 +100,24 @@ set_false_path -hold \
 # starts to cross, so a word only has to beat its pointer.
 set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_cells {u_out_fifo.g_entry*.entry_data*}] -to [get_clocks clk_host]
-# A word stays unchanged while the read side selects it, so hold is void.
+# No reset clears a word, and a word is written again only after the
+# read side has committed it and the commit pointer has crossed back.
+# A clk_host register loads a word only once the synchronized write
+# pointer shows it written, so no load meets a changing word and hold
+# is void.
 set_false_path -hold \
   -from [get_cells {u_out_fifo.g_entry*.entry_data*}] -to [get_clocks clk_host]
+
+# Reset views and FIFO hold flags: each is one register into the first
+# stage of a two-stage synchronizer in the other domain.
+foreach {source first_stage} {
+  u_host_reset_sync.release_stage2 u_host_reset_core_sync.reset_stage1
+  u_core_reset_sync.release_stage2 u_core_reset_host_sync.reset_stage1
+  u_out_fifo.read_hold             u_out_fifo.u_read_hold_sync.sync_stage1
+  u_out_fifo.read_view_hold        u_out_fifo.u_read_view_hold_sync.sync_stage1
+} {
+  set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [get_cells "${source}*"] -to [get_cells "${first_stage}*"]
+  # The first stage may go metastable, so hold is void.
+  set_false_path -hold -from [get_cells "${source}*"] -to [get_cells "${first_stage}*"]
+}

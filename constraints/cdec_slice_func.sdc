@@ -34,15 +34,17 @@ source [file join $mode_dir cdec_slice_common.sdc]
 # ----------------------------------------------------------------------
 
 # Each reset port is asynchronous and reaches only the clear pins of
-# its reset synchronizers, one in each clock domain. The bound of one
-# clk_core period holds from the port to those pins, and on through the
-# clear to every register that the synchronizer resets, so that an
-# assertion settles within a cycle.
+# its own domain's reset synchronizer. The bound of one clk_core period
+# holds from the port to those pins, and on through the clear to every
+# register that the synchronizer resets. Those registers may take the
+# assertion at different edges, so each of them stays in reset for the
+# whole minimum length, and every register that runs on through the
+# reset reads a synchronized view of it instead.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n]
 # Assertion is asynchronous and release is resynchronized, so hold is void.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_host_n reaches its two reset synchronizers the same way.
+# rst_host_n reaches its reset synchronizer the same way.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_host_n]
 # Assertion is asynchronous and release is resynchronized, so hold is void.
 set_false_path -hold -from [get_ports rst_host_n]
