@@ -90,33 +90,63 @@ reason = "reserved bits of the input stream, ignored by the interface specificat
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_out_fifo.read_gray", "u_out_fifo.write_gray"]
-reason = "Gray-coded output FIFO pointers, one bit changes per step"
+from   = ["u_out_fifo.write_gray"]
+to     = ["u_out_fifo.u_write_pointer_sync.sync_stage1"]
+reason = "Gray-coded FIFO write pointer into the clk_host synchronizer, one bit changes per step; it returns to zero only while the read side is held and its synchronizer cleared"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_out_fifo.read_gray"]
+to       = ["u_out_fifo.u_read_pointer_sync.sync_stage1"]
+gated_by = ["u_out_fifo.read_view_hold"]
+reason   = "Gray-coded FIFO read pointer into the clk_core synchronizer, one bit changes per step; the synchronizer is cleared by the write side's own hold flag, and the pointer returns to zero only while that flag is seen on the read side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_out_fifo.read_hold", "u_out_fifo.read_view_hold"]
+to     = ["u_out_fifo.u_read_hold_sync.sync_stage1", "u_out_fifo.u_read_view_hold_sync.sync_stage1"]
+reason = "single-bit hold flags of the FIFO's two sides, each from a register into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_host_n", "u_core_reset_sync.release_stage2", "u_host_reset_sync.release_stage2"]
+to     = ["u_core_reset_host_sync.reset_stage1", "u_host_reset_core_sync.reset_stage1"]
+reason = "each domain's synchronized reset, which asserts with its port, into the two-stage reset view synchronizer of the other domain; both edges pass the two stages"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_host_n"]
-to     = ["u_host_reset_core_sync.release_stage1", "u_host_reset_core_sync.release_stage2", "u_host_reset_sync.release_stage1", "u_host_reset_sync.release_stage2"]
-reason = "host reset into its own and the core domain's reset synchronizers"
+to     = ["u_host_reset_sync.release_stage1", "u_host_reset_sync.release_stage2"]
+reason = "host reset into the clear pins of its own reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_core_reset_host_sync.release_stage1", "u_core_reset_host_sync.release_stage2", "u_core_reset_sync.release_stage1", "u_core_reset_sync.release_stage2"]
-reason = "core reset into its own and the host domain's reset synchronizers"
+to     = ["u_core_reset_sync.release_stage1", "u_core_reset_sync.release_stage2"]
+reason = "core reset into the clear pins of its own reset synchronizer"
 
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
 from   = ["rst_core_n"]
-reason = "the core reset synchronizer clears asynchronously, so its assertion reaches the FIFO write side and the assembler's open-slice registers at any time; they stay in reset for at least 16 clk_host cycles, so a value taken in the cycle of the assertion is replaced before release"
+to     = ["rst_config", "rst_arbiter", "rst_huffman", "rst_arith", "rst_assembler", "rst_lane", "rst_series", "u_in_parser.ready_q", "u_in_parser.rst_local", "u_core_reset_fifo_sync.reset_stage1"]
+reason = "the core reset synchronizer asserts with its port, so these clk_core registers, which take its output at their data pins, may see one assertion at different edges; they are the unit reset registers, the parser's ready and local reset registers and the first stage of the FIFO write side's reset view, each of them holds the reset for the whole minimum length, and every register that keeps running through a core reset reads a synchronized view instead"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_host_n"]
+to     = ["u_out_port.*", "*u_beat_gate*", "u_out_fifo.fetch_pointer", "u_out_fifo.commit_pointer", "u_out_fifo.read_gray", "u_out_fifo.read_hold", "u_out_fifo.u_write_pointer_sync.*"]
+reason = "the host reset synchronizer asserts with its port, so the output stage and the FIFO read side, which take its output at their data pins, may see one assertion at different clk_host edges; each of them holds the reset for the whole minimum length, no beat is accepted in the cycle of the assertion because m_axis_tready is low while rst_host_n is low, the read pointer keeps its value until the write side is seen holding its view of it, and the core side reads this side only through the Gray read pointer and the hold flag synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_out_fifo.g_entry[*].entry_data"]
-reason = "FIFO words are read only after the synchronized write pointer shows them written"
+to     = ["u_out_port.*"]
+reason = "FIFO words are never cleared, and the output stage loads a word only after the synchronized write pointer shows it written; a word is written again only after its commit has crossed back"
 
 # ----------------------------------------------------------------------
 # Bench runs beyond those of design.json
