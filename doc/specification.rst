@@ -62,18 +62,18 @@ clk_host  2.000 ns (500 MHz)  host clock, asynchronous          FIFO read side a
 ========  ==================  ================================  ==============================
 
 The input stream needs no crossing because the memory controller runs on
-clk_core. The only paths between the domains are the output FIFO
-(Gray-coded pointers and two-stage synchronizers) and the reset
-handshakes in both directions.
+clk_core. The only paths between the domains are those of the output
+FIFO (its words, its Gray-coded pointers and its two hold flags) and the
+reset views in both directions (section 2.2).
 
 2.2 Resets
 ----------
 
 Both resets are asynchronous and active low. Each is asserted at once
 and released through a two-stage reset synchronizer in its own domain
-(cdec_reset_sync). All other flip-flops have a synchronous reset from
-that synchronizer, because the ASAP7 scan flip-flop has no asynchronous
-reset. Both clocks must therefore run while a reset is asserted. In
+(cdec_reset_sync). Every other flip-flop that a reset acts on takes it
+synchronously, from that synchronizer or from a reset view, because the
+ASAP7 scan flip-flop has no asynchronous reset. Both clocks must therefore run while a reset is asserted. In
 test_mode the synchronizer is bypassed and the reset port drives the
 reset directly, so that the tester controls it.
 
@@ -377,7 +377,8 @@ u_assembler           record walk, open-slice tracking, output  5,000     5,555 
 u_out_fifo            8-entry asynchronous FIFO                 4,000     4,479   2,804       1,046.2
 u_out_port            m_axis register stage (estimated with     -         1,465   370         188.6
                       the FIFO)
-reset synchronizers   four cdec_reset_sync, two per domain      -         25      8           4.3
+reset synchronizers   cdec_reset_sync of each domain, and the   -         25      8           4.3
+                      reset views
 top level             reset registers of the units and their    -         162     9           21.5
                       buffers
 shared                logic that serves several units both      -         92      0           7.7
@@ -388,7 +389,15 @@ total                                                           56,500    86,067
 With its 11 macros (13,920.3 um2 by their Liberty area) the block has
 86,078 instances and 28,217.0 um2, as synthesis reports. Wrapper
 instances (clock gates, synchronizers, SRAM wrappers) count with the
-unit that holds them. The cells include 500 clock gates, 385 of them in
+unit that holds them, and the reset synchronizers and reset views of
+the top level form the reset row. The frozen synthesis counted four
+cdec_reset_sync there, one for each domain's own reset and one for its
+view of the other. The present RTL holds two cdec_reset_sync and three
+cdec_reset_view (section 2.2), 10 flip-flops in all, and its assembler,
+output FIFO and output stage also hold the base count, the decode cause
+and the FIFO's hold flags (sections 2.2 and 4.3). The table's figures
+for those rows are therefore those of the frozen synthesis and not of
+the present RTL. The cells include 500 clock gates, 385 of them in
 u_config. The requirement's estimate was about 50,000 instances, and
 the plan's estimates added up to 56,500. The measured count is far
 from both, so the planned size is corrected to about 86,000 cells. The
@@ -498,10 +507,9 @@ the reset cuts. Its abort walk visits the beats that the reset loses
 from the FIFO and corrects the record count of each open entry and of
 the cut slice for the record ends among them. The output stage builds
 only the CORE_RESET beat, from its own count of the records that it has
-loaded from the FIFO. Release 1.1 adds the base count, the sum of RL
-over the records that the beat counts, in bytes 12 to 15 (cdec_slice
-interface datasheet, section 5.4). Release 1.0 sends 0 there. The base
-count follows the record count in both units, as the following table
+loaded from the FIFO. Bytes 12 to 15 of a status beat hold the base
+count, the sum of RL over the records that the beat counts (cdec_slice
+interface datasheet, section 5.4). The base count follows the record count in both units, as the following table
 gives.
 
 ===========================  ============  ================================================
@@ -533,18 +541,45 @@ therefore counted in neither figure. The output stage reads RL from byte
 8 of the header beat in the FIFO, so the count needs no crossing of its
 own.
 
-In release 1.1 the base count is 12 bits wide in both units. A record
+The base count is 12 bits wide in both units. A record
 starts only when the bases block still holds its RL bytes, and that
 block's raw_size is at most 2048 (code BLOCK above it, section 3.3), so
 the sum never exceeds 2,048 (2^11) and 12 bits hold it. Bits 12 to 31
 of the field are 0 in this design. The field is 32 bits wide so that a
 derivative with larger blocks keeps the layout.
 
-Release 2.1 adds the decode cause in byte 5 of a DECODE status beat
-(cdec_slice interface datasheet, section 5.4). Only the assembler's
-normal status beat carries it, from the register of section 15.2, so
-every HOST_RESET and CORE_RESET beat has 0 there. Releases 1.0, 1.1 and
-2.0 send 0 in byte 5.
+Byte 5 of a DECODE status beat holds the decode cause (cdec_slice
+interface datasheet, section 5.4). The assembler holds the cause of the
+slice in progress in decode_cause, a register of 3 flip-flops beside
+status_code. It is cleared by the core reset and at the slice take,
+when status_code is loaded from the slice, and it is written in exactly
+the cycles in which status_code is written. The following table gives
+each write.
+
+===========  =============================================  ============  ============
+State        Condition of the write                         status_code   decode_cause
+===========  =============================================  ============  ============
+any          core reset                                     OK (0)        0
+S_IDLE       slice taken                                    slice's code  0
+S_HUFF_WAIT  Huffman response bad                           DECODE (7)    1 (HUFFMAN)
+S_HEADER     arithmetic stream out, with no MQ value held   DECODE (7)    2 (ARITH)
+             or offered
+S_HEADER     arithmetic check passed, and the record lies   DECODE (7)    3 (SERIES)
+             past a series block's end or has bytes
+             missing from a lane
+S_TRAIL      quality lane's trailing check, a lane failed   DECODE (7)    4 (TRAIL)
+S_TRAIL      quality lane's trailing check, no lane failed  OK (0)        0
+===========  =============================================  ============  ============
+
+The Huffman check, the header checks and the trailing check sit in
+three different states of the slice sequence, so no two of them write
+in one cycle. In S_HEADER the arithmetic check is tested first, so a
+record that fails both header checks gives 2. Three flip-flops hold the
+values 0 to 4, and 5 to 7 never occur. The register is read only when
+the assembler loads a slice's own status beat, where it fills byte 5.
+The HOST_RESET beats of the abort walk and of the open-slice entries,
+and the CORE_RESET beat of the output stage, are built from other
+registers and carry 0 in byte 5.
 
 5 Decode loops
 ==============
@@ -687,7 +722,8 @@ section 7.1 fixes the die at 280.828 x 201.738 um (56,654 um2, 1.39:1)
 with a core of 54,622 um2. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-Changes after the freeze:
+The following change after the freeze is the one that the figures of
+section 4 include. Later changes name their reason in their commits.
 
 - Commit 2c0212c, asked for by the sign-off run's rtl check (its RTL
   reader was killed with exit -9): the table read-out of cdec_config
@@ -695,7 +731,7 @@ Changes after the freeze:
   part-selects at a variable offset, which the reader expanded into
   shifters over 5,376-bit vectors (27.3 GB; 2.5 GB after). The logic is
   the same: the placed netlist of the frozen RTL is proved equal to the
-  changed RTL. Synthesis now gives 86,078 cells and 28,217 um2.
+  changed RTL. Synthesis of that RTL gives 86,078 cells and 28,217 um2.
 
 The die and core stay those of the freeze: the flow takes them as fixed
 boxes (die 280.828 x 201.738 um, core 2.052 to 278.802 by 2.160 to
@@ -901,16 +937,18 @@ non-leaf clock nets to M5 to M7.
 10 Scan and clock gating
 ========================
 
-Every flip-flop except the two in each reset synchronizer is a scan
-flip-flop. The ASAP7 scan flip-flop (SDFH) has only an inverted output
-(QN). Each flip-flop of a chain therefore inverts, and scan_out[k] shows
-the pattern inverted when chain k holds an odd number of flip-flops.
-There are 16 chains, and each chain's length is within 10% of the mean
-length of all 16.
+Every flip-flop except the two in each of the two reset synchronizers
+(cdec_reset_sync) is a scan flip-flop. The reset views, the output
+FIFO's hold flags and their synchronizers have no asynchronous clear,
+so they are scan flip-flops in the chains like the rest. The ASAP7 scan
+flip-flop (SDFH) has only an inverted output (QN). Each flip-flop of a
+chain therefore inverts, and scan_out[k] shows the pattern inverted
+when chain k holds an odd number of flip-flops. There are 16 chains,
+and each chain's length is within 10% of the mean length of all 16.
 
-The clk_host domain holds 394 scan flip-flops at RTL freeze, far fewer
-than a sixteenth of the total, so it can't fill a chain of its own at
-that balance. Its flip-flops head chain 15, which continues into
+The clk_host domain holds about 400 scan flip-flops, far fewer than the
+mean chain length of about 1,700, so it can't fill a chain of its own
+at that balance. Its flip-flops head chain 15, which continues into
 clk_core flip-flops through a lockup latch. The latch is clocked by
 clk_host and is transparent while clk_host is low, so it holds the last
 clk_host flip-flop's value through the high phase and the first clk_core
@@ -918,8 +956,7 @@ flip-flop after it takes the value of the same shift cycle for any clock
 skew below half a period. The latch does not invert. It is placed next
 to that first clk_core flip-flop. Chains 0 to 14 hold clk_core
 flip-flops only. Every chain takes an equal share of the scan
-flip-flops, so the lengths differ by one at most. Release 2.1 adds
-three flip-flops to chain 4 (section 15.4).
+flip-flops, so the lengths differ by one at most.
 
 Both clocks are pulsed in phase at 100 MHz in shift mode, and the link
 through the latch is timed there at both corners. In functional mode
@@ -931,14 +968,34 @@ and stay out of the chains.
 
 Clock gates are ICG cells behind cdec_clock_gate. Their test enable is
 scan_en or test_mode, which opens each gate in shift mode. The register
-banks that the RTL places behind a cdec_clock_gate hold 23,686 of the
-27,297 flops of release 2.0's synthesized netlist, and each gate's
-enable includes the domain's synchronized reset, so that a synchronous
-reset reaches the banks behind it. The other 3,611 flops load on the
-free-running clock: the reset synchronizers and the units' reset
-registers, and state registers, counters and control registers
-(records_sent, beat_kind and push_count among them) with their enable
-in the D logic.
+banks that the RTL places behind a cdec_clock_gate hold more than 85% of
+the flip-flops. Each gate's enable includes the domain's synchronized
+reset, so that a synchronous reset reaches the banks behind it, except
+the gates of the output FIFO's words, which no reset clears (section
+2.2). The other flip-flops load on the free-running clock: the reset
+synchronizers and reset views, the units' reset registers, the FIFO's
+pointers and hold flags, and state registers, counters and control
+registers (records_sent, beat_kind, push_count, status_code and
+decode_cause among them) with their enable in the D logic.
+
+The registers of the base count (section 4.3) change at most once a
+record and load behind the gates of the following table.
+
+==========================  ====  ================================  ====================================
+Bank                        Bits  Gate                              Gate enable
+==========================  ====  ================================  ====================================
+assembler, beat_rl          64    u_sent_gate                       record end pushed, record end walked
+                                                                    off, slice taken, or reset
+assembler, bases_sent       12    u_sent_gate                       as above
+assembler, entry bases_q    96    each open entry's own gate        as for the entry's record count
+assembler, record_rl        8     output register's gate            every header load opens it
+output stage, record_rl     8     output register's gate            every FIFO load opens it
+output stage, slice_bases   12    output register's gate            every FIFO load opens it
+==========================  ====  ================================  ====================================
+
+One gate serves the RL of each record end and the bases sent, because
+both change at most once a record, and a gate for each RL entry would
+add more clock pin load than it saves.
 
 11 Constraints
 ==============
@@ -1010,16 +1067,28 @@ write pointer, Gray     clk_core to clk_host  The bits of a pointer must arrive 
                                               synchronizer does not sample parts of two
                                               updates.
 read pointer, Gray      clk_host to clk_core  As for the write pointer.
-FIFO entries            clk_core to clk_host  An entry is read only after its write pointer
+FIFO words              clk_core to clk_host  A word is read only after its write pointer
                                               has passed two synchronizer stages, at least
-                                              4 ns later. The bound keeps it settled well
-                                              before then.
-reset handshake         both ways             The four-cycle handshake of section 2.2
-                                              assumes that the reset level arrives within
-                                              one period.
-rst_core_n, rst_host_n  port to reset         Assertion is asynchronous and release is
-                        synchronizer          resynchronized. The bound keeps the spread of
-                                              assertion well inside the minimum length.
+                                              4 ns later, so it only has to arrive before
+                                              its pointer. No reset clears a word, and the
+                                              read side never loads one that is changing,
+                                              so hold is void.
+reset views             both ways             Each domain's synchronized reset is one
+                                              register into the first stage of the other
+                                              domain's view (section 2.2). The bound keeps
+                                              the view's timing within the steps that the
+                                              minimum reset length counts.
+FIFO hold flags         both ways             read_hold and read_view_hold are each one
+                                              register into the first stage of a two-stage
+                                              synchronizer, as for the reset views.
+rst_core_n, rst_host_n  port to own domain's  Assertion is asynchronous and release is
+                        reset synchronizer    resynchronized. The bound reaches on through
+                                              the clear to every register that the
+                                              synchronizer resets. Those registers may take
+                                              the assertion at different edges, so each
+                                              stays in reset for the whole minimum length,
+                                              and logic that runs on through the reset reads
+                                              a reset view instead.
 scan lockup latch       clk_host to clk_core  The latch feeds only a scan input, which no
                                               register selects in functional mode. Shift
                                               mode times the link with both clocks in phase.
@@ -1115,181 +1184,39 @@ kit. Measured figures are kept in the run records.
 13 Speed grade 938
 ==================
 
-The 938 grade is a second implementation of the release 1.1 function
-(the RTL with the release 1.1 patch applied) for a memory controller
-that runs LPDDR5X at 7,500 MT/s on the same 32-bit channel. Its fabric
-clock, divided by eight, is 937.5 MHz, so compressed data still arrives
-at 32 bytes per cycle on clk_core with no crossing. Releases 1.0 and 1.1
-at 850 MHz are unchanged and are built from the same checkout.
+The 938 grade is the release 1.1 function closed at a clk_core period
+of 1.066 ns (938.1 MHz), for a memory controller that runs LPDDR5X at
+7,500 MT/s on the same 32-bit channel. It is not built from the present
+RTL. It is built at commit 81b8911 from the release 1.1 RTL, with its
+own constraints, flow settings and sign-off configuration, and the
+specification at that commit (section 13) derives its budgets, which
+remain as derived for that configuration. The following table gives the
+figures that differ from those of this specification.
 
-13.1 Clocks
------------
+=============================  ==================================
+Figure                         938 grade
+=============================  ==================================
+clk_core period, func mode     1.066 ns (938.1 MHz)
+clk_core register path         1,066 - 35 = 1,031 ps
+s_axis_* port to register      1,066 - 530 - 35 = 501 ps
+crossing and reset port bound  1,066 ps
+minimum reset length           16 clk_host cycles (32 ns), or 31
+                               clk_core cycles at the grade's clock
+=============================  ==================================
 
-Only the clk_core period of func mode changes. The following table gives
-the grade's clocks beside those of release 1.1.
+Every other target of the requirements holds for the grade unchanged.
+Its sign-off run measured 78.0 mW and 0.90% of IR drop (run 26), and
+the macro figures rest on the typical-only SRAM models.
 
-========  =====  ======================  ======================
-Clock     Mode   Release 1.1             938 grade
-========  =====  ======================  ======================
-clk_core  func   1.176 ns (850.3 MHz)    1.066 ns (938.1 MHz)
-clk_host  func   2.000 ns (500 MHz)      2.000 ns (500 MHz)
-clk_core  shift  10.0 ns (100 MHz)       10.0 ns (100 MHz)
-clk_host  shift  10.0 ns (100 MHz)       10.0 ns (100 MHz)
-========  =====  ======================  ======================
-
-A period of 1.066 ns is 938.1 MHz, which is at least the controller's
-937.5 MHz (1.0667 ns). The setup uncertainty stays 35 ps on clk_core and
-60 ps on clk_host, and the hold uncertainty 8 ps, so a clk_core register
-path has 1,066 - 35 = 1,031 ps, which is 110 ps less than the 1,141 ps
-of release 1.1.
-
-13.2 Budgets that move
-----------------------
-
-The following table derives the figures that follow from the period.
-
-=============================  ==================================  ==================================
-Figure                         Release 1.1                         938 grade
-=============================  ==================================  ==================================
-clk_core register path         1,176 - 35 = 1,141 ps               1,066 - 35 = 1,031 ps
-s_axis_* port to register      1,176 - 530 - 35 = 611 ps           1,066 - 530 - 35 = 501 ps
-s_axis_tready, register out    611 ps                              501 ps
-crossing and reset port bound  1,176 ps                            1,066 ps
-record rate at 228 cycles      268.1 ns per record                 243.0 ns per record
-record_cycles limit, 236       277.5 ns                            251.6 ns
-=============================  ==================================  ==================================
-
-The input budget outside the block stays 530 ps, so the whole 110 ps
-comes out of the block's side of the s_axis ports.
-
-13.3 Reset length
------------------
-
-The minimum reset length stays 16 clk_host cycles (32 ns) for each
-reset alone and for both together. Only the clk_core steps of the
-derivation in section 2.2 shrink, as the following table shows.
-
-======================================  ===================  ===================
-Step at the grade's clock               rst_host_n alone     rst_core_n alone
-======================================  ===================  ===================
-reset synchronizer and gated banks      2 clk_host, 4.0 ns   2 clk_core, 2.1 ns
-handshake into the other domain         4 clk_core, 4.3 ns   4 clk_host, 8.0 ns
-cleared pointer back into the domain    4 clk_host, 8.0 ns   4 clk_core, 4.3 ns
-pointer change in flight                4 + 4 cycles,        4 + 4 cycles,
-                                        12.3 ns              12.3 ns
-total                                   28.5 ns              26.7 ns
-======================================  ===================  ===================
-
-In clk_core cycles the minimum is 31 cycles at the grade's clock
-(33.0 ns), because 30 cycles are 31.98 ns, short of 32 ns. A source
-that counts the reset in clk_core cycles must therefore hold it for 31.
-
-13.4 Targets that stay
-----------------------
-
-Every other target of the specification holds for the grade unchanged,
-as the following table lists.
-
-======================================  ==================================================
-Target                                  Value, as in release 1.1
-======================================  ==================================================
-aging derate and on-chip variation      +6% late on cells at SS on top of 5% OCV; hold at
-                                        FF unaged
-transition limits                       75 ps on data nets, 60 ps on clock nets
-clock trunk layers                      non-leaf clock wire on M5 to M7 only
-uncertainty                             35 ps setup on clk_core, 60 ps on clk_host, 8 ps
-                                        hold
-clk_host and scan shift                 500 MHz, and 100 MHz in shift mode
-m_axis budgets                          1,000 ps outside, 940 ps inside
-insertion delay and skew                at most 350 ps and 80 ps in each domain
-SLVT share                              at most 28% of instances
-static IR drop                          at most 2% on each rail
-outline                                 die 280.828 x 201.738 um (at most 56,654 um2),
-                                        the pin sides and the pin order of section 7
-scan                                    full scan, 16 chains within 10% of their mean
-record_cycles                           at most 236 cycles
-======================================  ==================================================
-
-13.5 Power and IR drop
-----------------------
-
-Release 1.1 measured 73.5 mW and 0.74% of IR drop, with 55.3 mW in the
-macros and 1.6 mW of leakage. Nearly all of the rest switches on
-clk_core, so its dynamic power rises by 1,176 / 1,066 = 1.10 at the
-grade's clock. That gives an estimate of about 81 mW. The IR figure
-uses the fixed macro powers of the requirements, so only the logic's
-share rises, and the drop is estimated at about 0.8%. The grade's
-sign-off run measured 78.0 mW and 0.90% (run 26), and the macro
-figures rest on the typical-only SRAM models.
-
-13.6 Implementation
--------------------
-
-The grade has its own constraints (the cdec_slice_938 mode files), flow
-settings, design description and build folder, and takes nothing from
-the files of releases 1.0 and 1.1 that would change them. Its closure is
-recorded in the grade's run records.
-
-The grade builds the release 1.1 patch as it stands, so the 200
-registers that the patch adds (the open-slice entries' base counts, the
-bases sent, the RL of each record end and of the record in progress in
-the assembler and the output stage) load on the free-running clk_core,
-against the requirement of clock gating throughout. Release 2.0 puts
-them behind clock gates (section 14.2), and the grade does not take
-that patch. Section 14.7 gives the power that the free-running
-registers cost.
-
-14 Release 2.0
+14 Spare cells
 ==============
 
-Release 2.0 is the next mask set. It implements the release 1.1
-function afresh at 850 MHz, with the release 1.1 constraints on the
-released outline, macro places, pin plan and power grid, and it carries
-spare cells, so that a later fix can be made by metal masks alone.
-Releases 1.0 and 1.1 and the 938 grade are unchanged and are built from
-the same checkout.
+The layout carries spare cells, so that a later fix can be made by metal
+masks alone. They are placed by the flow after global placement and the
+scan stitch, on the outline, macro places, pin plan and power grid of
+section 7.
 
-14.1 Sources and targets
-------------------------
-
-Release 2.0 builds the RTL with the release 1.1 patch applied and then
-a patch of its own (section 14.2), synthesized afresh. The bench is the
-release 1.1 bench, unchanged. Every target of the requirements holds at
-850 MHz, as for release 1.0, and the same locked limits judge it. The
-design, equivalence, coverage and mutant checks take the RTL with both
-patches as their reference.
-
-14.2 Clock gates of the release 1.1 registers
----------------------------------------------
-
-The release 1.1 patch loads its 200 new registers on the free-running
-clock, because the ECO could add no clock gate to the frozen tree, and
-synthesis infers no clock gates. A fresh synthesis of those sources
-would leave them free-running again. The release 2.0 patch moves every
-one of them behind a cdec_clock_gate. It is a change of the RTL after
-freeze, and its reason is the weakness listed in the release 1.1
-record. The following table lists the banks and their gates.
-
-==========================  ====  ================================  ====================================
-Bank                        Bits  Gate                              Gate enable
-==========================  ====  ================================  ====================================
-assembler, beat_rl          64    new, u_sent_gate                  record end pushed, record end walked
-                                                                    off, slice taken, or reset
-assembler, bases_sent       12    new, u_sent_gate                  as above
-assembler, entry bases_q    96    each entry's own gate             as for the entry's record count
-assembler, record_rl        8     output register's gate            every header load opens it
-output stage, record_rl     8     output register's gate            every FIFO load opens it
-output stage, slice_bases   12    output register's gate            every FIFO load opens it
-==========================  ====  ================================  ====================================
-
-One gate serves the RL of each record end and the bases sent, because
-both change at most once a record, and a gate for each RL entry would
-add more clock pin load than it saves. Each enable includes the
-domain's synchronized reset, as elsewhere in the design (section 10).
-Every gated sink must see a clock transition within 60 ps, which the
-ECO's tree had missed with 82 ps on leaves behind the entries' gates.
-
-14.3 Spare cell groups
+14.1 Spare cell groups
 ----------------------
 
 A metal-only fix can use only cells that are already on the die, so the
@@ -1320,7 +1247,7 @@ A group thus offers 12 logic gates, two scan flip-flops and a clock
 gate. The x1 sizes are used because the flow keeps the kit's xp sizes
 out of every repair, so a fix would not find them in its library.
 
-14.4 Count, pitch and share
+14.2 Count, pitch and share
 ---------------------------
 
 A fix of up to 40 gates and 4 flip-flops needs four groups (48 gates
@@ -1331,27 +1258,29 @@ of the 54,622 um2 core (55%), so about 7 of those points fall on rows,
 and four groups are in reach even beside a macro or after an earlier
 fix. Two pitches are then kept to about the span of a control cluster
 of the assembler, 35 um, so that the wire that a fix adds to a path
-stays short. The pitch is 64 rows, 17.28 um, which is also 320 sites, so every
-grid column starts on the site grid.
+stays short. The pitch is 64 rows, 17.28 um, which is also 320 sites,
+so every grid column starts on the site grid.
 
 A regular grid at that pitch over the rows gives 30,073 / 17.28^2 =
 about 100 groups. The grid starts half a pitch inside the core's
-lower-left corner and has 16 columns and 11 rows (176 points). Of
-these, 82 points fall under a macro or its halo, where there is no row,
-and 8 more find no free place in the row within one row and 2 um of the
-point (a tap cell, a row end or a halo edge). That leaves 86 groups on
-the grid.
+lower-left corner and has 16 columns and 11 rows (176 points). A point
+under a macro or its halo has no row and gets no group, and neither
+does a point that finds no free place in the row within one row and
+2 um of it (a tap cell, a row end or a halo edge).
 
 Control fixes are most likely in the assembler, the input parser and
 the configuration unit, so the grid is doubled over them. Every grid
 square in which these three units hold more than half of the placed
 standard-cell area after global placement gets one more group at its
-centre. The following table gives the count and the share of the
-release 2.0 build (runs 27 and 28).
+centre. The flow reports the count of each kind in the placement log.
+The following table gives the figures of the release 2.0 build (runs
+27 and 28), whose macros, rows and grid the present layout keeps.
 
 =============================================  ======================
-Figure                                         Value
+Figure (release 2.0 build)                     Value
 =============================================  ======================
+grid points under a macro or its halo          82
+grid points with no free place                 8
 groups on the grid                             86
 groups over the three control units            20
 groups, cells                                  106, 1,802
@@ -1362,7 +1291,7 @@ share of the placed cell area                  about 1.0%
 The spare cells are kept out of the synthesized netlist and its cell
 count, and are counted apart in every table of this specification.
 
-14.5 Placement and connections
+14.3 Placement and connections
 ------------------------------
 
 The groups are inserted after global placement and the scan stitch and
@@ -1378,13 +1307,13 @@ insertion leave every spare alone. The cells are named by group, kind
 and number (spare_g12_nand2_1). The integration notes give the spare
 map.
 
-14.6 Metal-only fixes
+14.4 Metal-only fixes
 ---------------------
 
-A metal-only fix on release 2.0 may change the signal routing layers
-and their vias from V1 to M7. Every base layer up to M1 stays as it is,
-and so do the power layers M8 and M9 and the vias between them. A fix
-uses the spares as follows:
+A metal-only fix may change the signal routing layers and their vias
+from V1 to M7. Every base layer up to M1 stays as it is, and so do the
+power layers M8 and M9 and the vias between them. A fix uses the spares
+as follows:
 
 - A new gate takes a spare of the nearest group: its inputs are cut
   from the tie net at V1 and wired to the logic, and its output drives
@@ -1402,279 +1331,46 @@ uses the spares as follows:
   of the domain, its test enable from scan_en or test_mode as for the
   other gates, and its output clocks the new or moved registers.
 
-A fix is then timed, checked and signed off as a new release. Release
-2.1 is the first such fix (section 15).
-
-14.7 Power
-----------
-
-The 200 registers of release 1.1 change at most once a record, so
-behind their gates they draw clock power only in the cycles that load
-them. The sign-off workload measured 73.19 mW for release 2.0 against
-73.48 mW for release 1.1, and 6.96 against 7.36 mW of clock power (run
-28). The spare cells switch nothing, because every input is tied. The
-938 grade keeps the registers free-running (section 13.6), which costs
-it about 0.3 to 0.45 mW at its clock, an estimate scaled from the 850
-MHz figures by 1,176 / 1,066. The macro figures rest on the
-typical-only SRAM models.
-
-14.8 Implementation
--------------------
-
-Release 2.0 has its own design description at 1.176 ns, sign-off
-configuration on the locked limits, flow settings that include the
-release's, and build folder. Its flow differs from the release's in
-two hooks only: the spare insertion after the scan stitch, and the
-grade's hook that keeps the input port buffers through the repair after
-the tree. The following table gives the figures of its build beside
-release 1.1's, and the run records give the rest.
-
-===============================  ===================  ===================
-Figure                           Release 1.1          Release 2.0
-===============================  ===================  ===================
-setup, func SS (aged)            +37.7 ps             +34.9 ps
-hold, FF                         +6.2 ps              +10.3 ps
-clk_core insertion / skew, SS    321.5 / 35.3 ps      340.0 / 34.8 ps
-clk_host insertion / skew, SS    225.4 / 19.9 ps      224.7 / 19.6 ps
-SLVT share                       5.6%                 3.0%
-power, workload                  73.48 mW             73.19 mW
-IR drop                          0.74%                0.85%
-synthesized cells                86,707               86,901
-spare cells                      none                 1,802 (230.3 um2)
-===============================  ===================  ===================
-
-15 Release 2.1
-==============
-
-Release 2.1 reports which check ended a slice with code DECODE, in byte
-5 of the slice's status beat (cdec_slice interface datasheet, section
-5.4), so that a host can tell a corrupt Huffman-coded field from a short
-block. It is made as a metal-only fix (section 14.6) on release 2.0's
-routed database, with only the spare cells that release 2.0 placed, so
-every base layer of release 2.0 is kept. Releases 1.0, 1.1 and 2.0 and
-the 938 grade are unchanged and are built from the same checkout.
-
-15.1 Sources
-------------
-
-The release 2.1 patches of the RTL, the reference model and the bench
-(``r21/``) are applied after those of release 1.1 (``eco/``) and release
-2.0 (``r2/``), to copies of the sources in ``build/r21/``. The sources in
-``rtl/``, ``eco/`` and ``r2/`` stay as they are. The RTL patch adds the
-register of section 15.2 and sends it in byte 5 of the status beat. The
-model patch gives every status beat its cause, and the patched model
-writes the cases again. The bench patch adds cases that end a slice by
-each of the four checks and by none, and checks byte 5 of every status
-beat against the model. The locked bench is not changed. Equivalence,
-coverage and mutants take the patched RTL as their reference.
-
-15.2 Decode cause register
---------------------------
-
-The assembler holds the cause of the slice in progress in decode_cause,
-a register of 3 flip-flops beside status_code. It is cleared by the
-core reset and at the slice take, when status_code is loaded from the
-slice, and it is written in exactly the cycles in which status_code is
-written. The following table gives each write.
-
-===========  =============================================  ============  ============
-State        Condition of the write                         status_code   decode_cause
-===========  =============================================  ============  ============
-any          core reset                                     OK (0)        0
-S_IDLE       slice taken                                    slice's code  0
-S_HUFF_WAIT  Huffman response bad                           DECODE (7)    1 (HUFFMAN)
-S_HEADER     arithmetic stream out, with no MQ value held   DECODE (7)    2 (ARITH)
-             or offered
-S_HEADER     arithmetic check passed, and the record lies   DECODE (7)    3 (SERIES)
-             past a series block's end or has bytes
-             missing from a lane
-S_TRAIL      quality lane's trailing check, a lane failed   DECODE (7)    4 (TRAIL)
-S_TRAIL      quality lane's trailing check, no lane failed  OK (0)        0
-===========  =============================================  ============  ============
-
-The Huffman check, the header checks and the trailing check sit in
-three different states of the slice sequence, so no two of them write
-in one cycle. In S_HEADER the arithmetic check is tested first, so a
-record that fails both header checks gives 2. Three flip-flops hold the
-values 0 to 4, and 5 to 7 never occur.
-
-The register is read only when the assembler loads a slice's own status
-beat, where it fills byte 5. The HOST_RESET beats of the abort walk and
-of the open-slice entries, and the CORE_RESET beat of the output stage,
-are built from other registers and carry 0 in byte 5.
-
-15.3 Metal-only fix
--------------------
-
-Release 2.1 keeps every cell of release 2.0. The fix uses only the
-spare cells that release 2.0 placed, and no cell is added, removed,
-moved, resized or renamed, fill included. Each used spare keeps its name
-(spare_g103_sdff_1), and the map of used spares (``r21/spare_use.csv``)
-gives the function and the nets of each. Wiring may change only on the
-layers of the following table.
-
-=========================  =======================
-Layers                     In release 2.1
-=========================  =======================
-up to M1, V0 included      unchanged
-V1 to V6, M2 to M7         wiring may change
-V7, M8, V8, M9, V9         unchanged
-=========================  =======================
-
-The fix is a netlist patch against release 2.0's final netlist. It takes
-nets that the netlist already has, because copying each changed
-register's cone back to registers, ports and macros, as release 1.1 did,
-would rebuild the Huffman check and the series window in well over 100
-cells. The nets taken are:
-
-- the write enable of status_code and its next value,
-- the state register,
-- mq_valid, mq_have and arith_failed,
-- the assembler's core reset,
-- the status load and the next values of out_tdata[40] to out_tdata[42].
-
-The cause is ORed into out_tdata[40..42] when the status load is
-asserted, and the three flip-flops of the output register take the new
-next values. The inverters that drove their former next values stay in
-place without loads, since no cell may be removed. The patched netlist
-is proved equal to the patched RTL before any routing, in two steps:
-the patched RTL's synthesis against the RTL by the equivalence check,
-and the patched netlist against that synthesis by sign-off's
-equivalence check. Routing starts only after both pass.
-
 An x1 spare reaches the 75 ps transition limit of a data net at about
 26 to 32 um of wire at the slow corner, and no existing driver may be
 resized. A net driven by an x1 spare, or a long tap on an existing net,
 is therefore held to about 25 um. A longer net is driven by a group's
-BUFx2 or INVx2, which reaches about 67 um.
+BUFx2 or INVx2, which reaches about 67 um. A fix is then timed, checked
+and signed off as a new release.
 
-The rules allow wiring up to M7, but the fix's nets are routed on M2 to
-M4 (V1 to V3) first, with the wiring of every other net held, so that
-few masks change. A mask comparison then XORs release 2.0's GDS with
-release 2.1's layer by layer. The XOR of every layer outside V1 to V6
-and M2 to M7 must be empty, and the comparison prints the layers that
-differ, which shows whether other nets' wiring moved on M5 to M7. Timing is repaired
-with spares only, and a miss that spares can't fix stands in
-``signoff/pending`` with its figure.
+14.5 Power and build figures
+----------------------------
 
-15.4 Clock and scan of the new flip-flops
------------------------------------------
+The spare cells switch nothing, because every input is tied, so they
+add only their leakage to the power of the workload run. The following
+table gives the figures of the release 2.0 build, which carried the
+same spare groups on the same outline, until a build of the present RTL
+measures them again. The macro figures rest on the typical-only SRAM
+models.
 
-decode_cause takes three spare scan flip-flops (SDFHx1, with output QN
-only). They are clocked from clknet_leaf_299_clk_core, the free-running
-clk_core leaf that clocks status_code, and their enable and reset are in
-the D logic, as for status_code (section 10). A gated leaf would never
-load them, because the output register's gate, the nearest one, opens
-only on loads and no DECODE write falls in a load cycle. A spare clock
-gate would add about 34 ps at the slow corner to the clk_core insertion
-of 340.0 ps, which would then exceed the limit of 350 ps.
+===============================  ===================
+Figure (release 2.0 build)       Value
+===============================  ===================
+setup, func SS (aged)            +34.9 ps
+hold, FF                         +10.3 ps
+clk_core insertion / skew, SS    340.0 / 34.8 ps
+clk_host insertion / skew, SS    224.7 / 19.6 ps
+SLVT share                       3.0%
+power, workload                  73.19 mW (run 28)
+clock power, workload            6.96 mW (run 28)
+IR drop                          0.85%
+synthesized cells                86,901
+spare cells                      1,802 (230.3 um2)
+===============================  ===================
 
-Each cause bit is laid out as a slice of one spare group: bit 0 in
-group 103 beside status_code, bits 1 and 2 in groups 39 and 104 beside
-out_tdata[41] and out_tdata[42]. The flip-flops are stitched into two
-clk_core chains, as the following table gives. Bit 0 joins chain 4
-ahead of status_code[0], with status_code's scan enable. Bits 1 and 2
-join chain 6 between u_assembler.g_position[3].position_q[6] and
-position_q[3], with the scan enable of those flip-flops, and the link
-from bit 1 to bit 2, one group pitch long, goes through the spare buffer
-spare_g39_buf_1.
+15 Decode cause
+===============
 
-=================  ===============  =====  ==========================  ==========================
-Spare              Bit              Chain  Scan input from             Scan output to
-=================  ===============  =====  ==========================  ==========================
-spare_g103_sdff_1  decode_cause[0]  4      the former scan input of    status_code[0]
-                                           status_code[0]
-spare_g39_sdff_1   decode_cause[1]  6      position_q[6]               spare_g104_sdff_2, through
-                                                                       spare_g39_buf_1
-spare_g104_sdff_2  decode_cause[2]  6      spare_g39_sdff_1            position_q[3]
-=================  ===============  =====  ==========================  ==========================
-
-They never join the clk_host flip-flops at the head of chain 15. A
-clk_core flip-flop there needs a lockup latch for shift-mode hold, and
-the spare mix has no latch. Chain 4 grows from 1,705 to 1,706
-flip-flops and chain 6 from 1,705 to 1,707, against a mean of 1,705.75
-over the 16 chains. The buffer does not invert, so each chain inverts by
-the parity of its length: chain 4 (even) no longer inverts and
-scan_out[4] shows the pattern as shifted in, while chain 6 (odd) still
-inverts. The chain list is written again with the new lengths, and the
-new links are timed in shift mode at the fast corner. Every spare that
-the fix leaves unused keeps its inputs tied.
-
-15.5 Estimate
--------------
-
-The following table gives the estimate of the fix, worked out from the
-fix description (``r21/fix.txt``) and the spare map before the build of
-run 34, beside the result of that build. Drafts of the fix had been
-routed before in trial runs, whose slew misses shaped the slices of
-section 15.4 (release 2.1 record, section 2).
-
-=============================  ================================  ================================
-Item                           Estimate                          Result (run 34)
-=============================  ================================  ================================
-gates                          26: 7 NAND2, 6 NOR2, 3 AOI22,     26, as estimated
-                               2 OAI22, 3 INVx1, 2 INVx2,
-                               3 BUFx2
-flip-flops                     3 SDFHx1                          3
-spare groups                   103, 39 and 104 for the bits,     as estimated (9, 9, 9 and 2
-                               105 for the arithmetic check      spares)
-nets rerouted                  56: 29 new, 20 existing nets      56
-                               tapped or rewired, 4 tie nets,
-                               3 next-value nets left without
-                               loads
-x1-driven net, longest         at most 25 um                     19.0 um (cause_value_n2)
-BUFx2 or INVx2 net, longest    at most 67 um                     31.3 um (cause_write)
-wire of the fix                540 um (half perimeters and       603 um of new wiring on the 56
-                               taps)                             nets, which had 190 um before
-masks                          M2 to M4, V1 to V3                M2 to M6, V1 to V5
-=============================  ================================  ================================
-
-Four of the existing nets that the fix taps (mq_valid's copy net30288,
-the reset copy net22977, status_code's scan enable net20429 and the
-inverted status load _088293_) had wire on M5 or M6 in release 2.0.
-They are routed again on M2 to M4, so their former wire on M5 and M6
-goes, and those masks with V4 and V5 change as well. No other net's
-wiring moved on any layer.
-
-15.6 Sign-off configuration
----------------------------
-
-Release 2.1 is signed off as the configuration cdec_slice_r21, whose
-files the following table lists. The top module, clocks, modes and ports
-keep the names of release 2.0.
-
-==================  ==========================================================
-Item                cdec_slice_r21
-==================  ==========================================================
-configuration       ``signoff/cdec_slice_r21.toml``, which includes the locked
-                    limits file ``signoff/cdec_slice.limits.toml``
-design description  ``designs/cdec_slice_r21.json``, clk_core at 1.176 ns
-build folder        ``build/r21/``
-make targets        ``make r21-*``
-==================  ==========================================================
-
-Its [frozen] table starts from release 2.0's final DEF. The following
-table gives what it keeps and its goals.
-
-==========================  ======================================================
-Entry                       Rule
-==========================  ======================================================
-ports, pins, pin_order      kept
-outline, placement          kept
-base_layers                 kept
-clock_tree                  kept, with the three sinks of section 15.4 under
-                            except, because the cause must load on the
-                            free-running leaf of status_code
-layers                      M1, V7, M8, V8 and M9 kept
-cells_added, cells_removed  goal, at most 0 each
-cells_moved, cells_resized  goal, at most 0 each
-nets_rerouted               goal, at most twice the estimate of section 15.5
-==========================  ======================================================
-
-The own checks of the build add the mask comparison of section 15.3 and
-a spare check that reads the map of used spares. Each used spare must be
-connected as the map says, and every other spare must still be tied and
-unclocked. ``make signoff`` builds release 2.1 after release 2.0 and runs
-its sign-off in the slot of release 1.0 and the 938 grade, after the
-grade's run, so that at most two runs go side by side and the whole run
-fits one working session.
+The decode cause of byte 5 of a DECODE status beat (cdec_slice interface
+datasheet, section 5.4) is part of the RTL. The assembler's register
+decode_cause is synthesized, placed and stitched into the scan chains
+like any other register (sections 4.3 and 10), and the layout uses none
+of its spare cells for it. Release 2.1, which added the cause to
+release 2.0's layout as a metal-only fix on that layout's spare cells,
+is built at commit 81b8911, where the specification (section 15) gives
+the fix, its spares, its scan chains and its estimate.

@@ -8,10 +8,13 @@ cdec_slice unit interfaces
 
 This document fixes the partition of cdec_slice into units and the
 signals between them. All units but the output port and the read side
-of the output FIFO run on clk_core. Every unit has the ports clk, rst
-(synchronous, active high, from its domain's reset synchronizer through
-one register of the unit's own) and test_enable (scan_en or test_mode,
-for the clock gates).
+of the output FIFO run on clk_core. Every unit but the output FIFO has
+the ports clk, rst (synchronous, active high) and test_enable (scan_en
+or test_mode, for the clock gates). A clk_core unit takes rst from the
+core reset synchronizer through one register of the top level, except
+the input parser, which takes it directly and registers it for all but
+s_axis_tready. The output port takes the host reset synchronizer's
+output directly. The output FIFO's ports are given in section 3.9.
 
 1 Conventions
 =============
@@ -101,8 +104,10 @@ buffer write          out   bw_valid, bw_buffer, bw_addr[7:0], bw_data[127:0];
                       in    bw_ready, buf_free[1:0]
 configuration beats   out   cfg_valid, cfg_data[255:0], cfg_keep[31:0],
                             cfg_last, cfg_buffer; in cfg_ready
-table beats (x2)      out   tbl_valid[L], tbl_data[255:0], tbl_last;
+table beats (x2)      out   tbl_valid[L], tbl_data[255:0], tbl_last,
+                            tbl_full (tkeep bit 31 of the beat);
                       in    tbl_ready[L]
+table reports         out   tbl_end[L], tbl_sym_bad, tbl_keep_bad
 descriptor            out   desc_valid, desc (section 2.1); in desc_ready
 pass-through          out   pt_valid, pt_data[255:0], pt_keep[31:0],
                             pt_last; in pt_ready
@@ -151,7 +156,16 @@ lane start (x2)     out   lane_start[L], lane_size[11:0] (raw size N),
 assembler           out   slice_valid, slice (descriptor with final code,
                           slice number); in slice_ready (taken), slice_done
 huffman / arith     out   codec_start, codec_buffer (copy select)
+parser reports      in    desc (section 2.1), tbl_end[L], tbl_sym_bad,
+                          tbl_keep_bad; cfg_done[1:0], cfg_code
 =================== ===== =====================================================
+
+The parameter SHARED_LANE is set in the one-lane build (LANES = 1), in
+which one lane serves both lane channels in turn (cdec_slice
+specification, section 3.3). A lane channel then starts with lane_skip
+as soon as its slice is known to be raw, because the lane reads the
+lane 1 table packet, which would otherwise decide the slice, only after
+the bases block has ended. It is off in the two-lane build.
 
 3.4 cdec_rans_lane
 ------------------
@@ -162,7 +176,12 @@ three lane table macros (cdec_sram_64x256), the 64-entry symbol map,
 and one valid bit per table row. Reads its table packet from the
 parser: the header beat clears every row valid bit and reports S, then
 rows are written in cycles where the loop does not read the macros. A
-state whose next row is not valid waits in its slot. Decoded symbols are
+row is written, and its valid bit set, only when its third beat is full
+(tbl_full). A row cut short by the end of the packet is therefore not
+loaded, and its context keeps a complete row written earlier from the
+same packet or stays not valid, so that a step that needs it ends the
+lane with DECODE. A state whose
+next row is not valid waits in its slot. Decoded symbols are
 packed per quarter into 8-byte words and written to the lane's
 cdec_series_buf. Compressed bytes come from the arbiter's window.
 
@@ -181,7 +200,15 @@ bytes in output order (quarter 0 to 3) as a byte window to the
 assembler. The assembler frees pages by reading past them and ends a
 block with blk_release, which drops what is left. At most two blocks
 are in the buffer. Writes are quarter-tagged words (sb_wr_valid,
-sb_wr_quarter[1:0], sb_wr_data[63:0], sb_wr_ready).
+sb_wr_quarter[1:0], sb_wr_data[63:0], sb_wr_count[3:0], sb_wr_ready).
+
+The parameter FILL_LAST_PAGE is set in the one-lane build, in which
+the bases block is written whole before the assembler reads any of it.
+Only a word that opens a page then waits for a free page, so that a
+block can fill all 16. In the two-lane build it is off, and every
+word waits while no page is free. The one-lane build holds a third
+series buffer of this kind for the qualities
+(g_lane[0].g_shared.u_quals_series_buf).
 
 3.6 cdec_huffman
 ----------------
@@ -221,18 +248,61 @@ HOST_RESET status beats, using the FIFO's read count.
 3.9 cdec_out_fifo and cdec_out_port
 -----------------------------------
 
-An 8-entry asynchronous FIFO of {tdata, tkeep, tuser, tlast, slice
-number} with Gray-coded pointers and two-stage synchronizers. Its read
-pointer advances when m_axis accepts a beat, so the write side's
-synchronized read pointer counts accepted beats. The write side shows
-full while either reset is seen on the core side; both sides are held
-empty while either reset is active. cdec_out_port registers every
-m_axis output, holds a presented beat through a core reset, then sends
-the abort beat and the CORE_RESET status beat of the interface
-specification (section 3.1).
+cdec_out_fifo is an 8-entry asynchronous FIFO of {tdata, tkeep, tuser,
+tlast, slice number, record counter} (345 bits) with Gray-coded
+pointers and two-stage synchronizers (cdec_sync). Its read side
+fetches a word when the output port loads it (rd_take) and advances the
+commit pointer when m_axis accepts the beat (rd_accept), so the write
+side's synchronized read pointer counts accepted beats. It has no clk
+and rst of its own, and takes the resets of each side as the following
+table gives.
+
+================= ===== ========================================================
+Port group        Dir   Signals
+================= ===== ========================================================
+write clock       in    wr_clk (clk_core), wr_rst (core reset through
+                        u_core_reset_fifo_sync), wr_peer_rst (host_reset_core)
+write             in    wr_valid, wr_tdata[255:0], wr_tkeep[31:0],
+                        wr_tuser[7:0], wr_tlast, wr_slice[15:0],
+                        wr_counter[31:0]; out wr_ready
+read count        out   wr_read_count[3:0], accepted beats, for the assembler
+read clock        in    rd_clk (clk_host), rd_rst (host reset), rd_peer_rst
+                        (core_reset_host)
+read              out   rd_valid, rd_tdata, rd_tkeep, rd_tuser, rd_tlast,
+                        rd_slice, rd_counter; in rd_take, rd_accept
+test              in    test_enable
+================= ===== ========================================================
+
+The write side shows full while either reset is seen on the core side.
+The read side shows no word while either reset is seen on the host
+side, and holds its fetch pointer and write pointer synchronizer at 0.
+No reset clears the words. Each pointer returns to 0 only while the
+side that reads it is held, which that side reports through a flag
+register and a two-stage synchronizer, as the following table gives.
+
+=============== ======== ==================================== ===============================
+Flag            Clock    Set while                            Synchronizer, and its effect
+=============== ======== ==================================== ===============================
+read_hold       clk_host the read side sees either reset      u_read_hold_sync on clk_core;
+                                                              with the write side held,
+                                                              write_pointer and write_gray
+                                                              return to 0
+read_view_hold  clk_core the core reset is seen (wr_rst), or  u_read_view_hold_sync on
+                         the host reset from its eighth       clk_host; with the read side
+                         clk_core cycle on (peer_count), and  held, commit_pointer and
+                         the read pointer synchronizer and    read_gray return to 0
+                         read count are then held at 0
+=============== ======== ==================================== ===============================
+
+cdec_out_port registers every m_axis output, holds a presented beat
+through a core reset, then sends the abort beat and the CORE_RESET
+status beat of the interface specification (section 3.1). It takes
+core_reset (core_reset_host) beside its own rst.
 
 4 Wrappers
 ==========
+
+The following table lists the wrappers.
 
 ================== ============================================================
 Module             Contents
@@ -244,9 +314,19 @@ cdec_sram_64x256   fakeram7_64x256 with the same ports (addr[5:0],
 cdec_sram_256x64   fakeram_256x64 with the same ports (addr[7:0], 64 bits)
 cdec_clock_gate    ICG cell: clk, enable, test_enable (scan_en or
                    test_mode), gated_clk
-cdec_sync          two-stage synchronizer of one bit
-cdec_reset_sync    reset synchronizer: asynchronous assert, two-stage
-                   release, bypassed by the reset port in test_mode
+cdec_sync          two-stage synchronizer of WIDTH bits with a synchronous
+                   reset, tied off for the hold flags (the output FIFO's
+                   pointers and hold flags)
+cdec_reset_sync    reset synchronizer of a domain's own reset port:
+                   asynchronous assert, two-stage release, bypassed by the
+                   reset port in test_mode; its two flip-flops are the only
+                   ones out of the scan chains (u_core_reset_sync,
+                   u_host_reset_sync)
+cdec_reset_view    reset view: two flip-flops without reset on the receiving
+                   clock, which assert and release with the source reset,
+                   bypassed by the source in test_mode
+                   (u_host_reset_core_sync, u_core_reset_host_sync,
+                   u_core_reset_fifo_sync)
 ================== ============================================================
 
 A write with we high leaves rdata undefined in that cycle's read;
