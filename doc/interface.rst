@@ -234,7 +234,9 @@ Code       Cause
 ========== ==================================================================
 SIZE       the length field is above 4096; the packet is passed through
            from the input without being stored
-BLOCK      a rANS block's raw_size is above 2048
+BLOCK      a rANS block's raw_size is above 2048, or, in a build with
+           one lane (LANES = 1), the bases block's raw_size is 2043,
+           2046 or 2047 (cdec_slice specification, section 3.3)
 SYMBOLS    a rANS table packet has S above 64, or arith_count is above 64
 MAP        the configuration does not fit the profile (section 2.4)
 INTEGER    the arithmetic block's raw_size is not n_records
@@ -359,13 +361,19 @@ Section Rule
 
 Both resets are asserted asynchronously and released synchronously to
 their own clock through a two-stage synchronizer. Each domain sees the
-other domain's reset through two more stages on its own clock, at the
-second or third edge after that reset asserts and after it releases.
+other domain's reset through two more stages on its own clock. It sees
+the assertion at the second or third edge of its own clock after the
+other reset's port falls, and the release at most 9.5 ns after that
+port rises (up to three edges of each clock).
+
 Each reset must stay asserted for at least 16 clk_host cycles (32 ns,
 which is more than 27 clk_core cycles). That covers the synchronizers
 into the other domain and back, through which the output FIFO's pointers
 return to zero, and the seven clk_core cycles in which the core side
-counts the beats that the host accepted before a host reset.
+counts the beats that the host accepted before a host reset. After
+either reset is released, neither reset may be asserted for 10 clk_host
+cycles (20 ns), because the FIFO's hold flags of the reset that ended
+are still crossing back until then. Resets that overlap are free.
 
 ============== =============================================================
 Reset          Effect
@@ -389,7 +397,10 @@ rst_host_n     The output stage and the FIFO's read side reset;
                with code HOST_RESET is sent for each, oldest first, and
                the records of the slice in progress that are not yet
                sent are dropped. The next slice starts at its first
-               record.
+               record. The abort beat and CORE_RESET beat that a core
+               reset left waiting in the output stage are dropped, so
+               the slice that they would have closed gets no status
+               beat.
 both           Everything returns to its reset value; no abort beat and
                no status beat is sent.
 ============== =============================================================
@@ -423,8 +434,9 @@ its resets without the two-stage synchronizers: rst_core_n resets the
 clk_core domain and the host side's view of the core reset, and
 rst_host_n resets the clk_host domain and the core side's view of the
 host reset. Assertion and release both act at the next edge of each
-clock, and the output FIFO is held empty while either port is
-asserted. Every clock gate is open in test mode, so a register bank
+clock. The output FIFO's pointers still return to zero through its hold
+flags and their synchronizers, so in test mode a reset must stay
+asserted for at least 12 cycles of each clock to leave the FIFO empty. Every clock gate is open in test mode, so a register bank
 behind a gate loads at every edge of its clock whether or not its
 enable is set.
 
@@ -455,8 +467,10 @@ have been asserted together for the minimum length of section 3.1.
 3.3 Speed grade 938
 -------------------
 
-The 938 grade has the ports, behaviour and reset effects of release 1.1
-with a faster clk_core. The following table gives its clock and reset
+The 938 grade is a build of the release 1.1 RTL with a faster clk_core,
+made at commit 81b8911. It has the ports, behaviour and reset effects
+of release 1.1, which lacks the decode cause and the reset crossings of
+this datasheet. The following table gives its clock and reset
 figures beside those of release 1.1 (derived in the cdec_slice
 specification, section 13).
 
@@ -590,8 +604,7 @@ Byte       Field
 The bases field is 0 on a raw slice's status beat and on a PROTOCOL
 beat. On a HOST_RESET or CORE_RESET beat it sums the records that the
 beat counts, so a record cut by a reset is counted in neither figure. It never
-exceeds 2,048, the specification's block limit. The field is new in
-release 1.1, and release 1.0 sends 0 in bytes 12 to 15.
+exceeds 2,048, the specification's block limit.
 
 The code byte takes the values in the following table.
 
@@ -600,7 +613,8 @@ Code   Name        Meaning
 ====== =========== ========================================================
 0      OK          every record was sent
 1      SIZE        raw, slice above 4096 bytes
-2      BLOCK       raw, rANS block above 2048 bytes
+2      BLOCK       raw, rANS block above 2048 bytes (with one lane
+                   also a bases block of 2043, 2046 or 2047 bytes)
 3      SYMBOLS     raw, more than 64 symbols in a rANS or arithmetic table
 4      MAP         raw, configuration outside the profile
 5      INTEGER     raw, arithmetic block size differs from n_records
@@ -642,8 +656,7 @@ PROTOCOL, HOST_RESET and CORE_RESET. This includes the status beats
 that are sent again after a host reset. A DECODE status beat that a
 reset removes before it is accepted on m_axis is replaced by a
 HOST_RESET or CORE_RESET beat, which carries 0, so the cause of that
-slice is not reported. The field is new in release 2.1, and releases 1.0, 1.1 and
-2.0 send 0 in byte 5 of every status beat.
+slice is not reported.
 
 6 Order where requests meet
 ===========================
@@ -653,5 +666,6 @@ or its raw packet, then its status beat, then slice n+1. Within a slice,
 records leave in index order. The block buffer read port, the series
 buffer pages and the output FIFO are shared inside the block; their
 arbitration changes timing only, never the order or contents of the
-output. Configuration for slice n+1 may arrive while slice n decodes and
+output. The lane count changes timing only as well, except for the
+one-lane BLOCK sizes of section 2.6. Configuration for slice n+1 may arrive while slice n decodes and
 never changes slice n's output.

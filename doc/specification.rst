@@ -73,9 +73,12 @@ Both resets are asynchronous and active low. Each is asserted at once
 and released through a two-stage reset synchronizer in its own domain
 (cdec_reset_sync). Every other flip-flop that a reset acts on takes it
 synchronously, from that synchronizer or from a reset view, because the
-ASAP7 scan flip-flop has no asynchronous reset. Both clocks must therefore run while a reset is asserted. In
-test_mode the synchronizer is bypassed and the reset port drives the
-reset directly, so that the tester controls it.
+ASAP7 scan flip-flop has no asynchronous reset. The flip-flops of the
+views, the FIFO's two hold flags and their synchronizers take no reset
+at all, so that a reset never stops the handshake below. Both clocks
+must therefore run while a reset is asserted. In test_mode the
+synchronizer is bypassed and the reset port drives the reset directly,
+so that the tester controls it.
 
 The synchronizer's output reaches its registers within the cycle of the
 assertion, but not always at one edge. That is harmless for registers
@@ -127,8 +130,13 @@ count keeps following the commit pointer, and the assembler takes it in
 the seventh, so that a HOST_RESET status counts every beat that the host
 accepted. The read side takes a word only after its synchronized write
 pointer shows it written, so the output stage never loads a word that
-was not written. What the host sees after each reset is stated in the
-cdec_slice interface datasheet (section 3.1).
+was not written. The commit pointer moves only when the host accepts a
+beat that the output stage loaded from the FIFO since the read side was
+last held. The beat that the output stage still presents after a core
+reset, the abort beat and the CORE_RESET beat do not come from the
+FIFO, so their transfer leaves both pointers at zero. What the host sees
+after each reset is stated in the cdec_slice interface datasheet
+(section 3.1).
 
 The minimum reset length must cover the longest chain of steps from the
 assertion to the register that acts last, which for a host reset is the
@@ -152,16 +160,38 @@ cycles up to the flag register          7 clk_core, 8.2 ns   1 clk_host, 2.0 ns
 capture and two stages of the flag      3 clk_host, 6.0 ns   3 clk_core, 3.5 ns
 back
 acting pointer register                 1 clk_host, 2.0 ns   1 clk_core, 1.2 ns
-total                                   19.7 ns              12.7 ns
+total                                   19.8 ns              12.7 ns
 ======================================  ===================  ===================
 
 The core reset's other chain, through rst_out_fifo, read_view_hold and
-the commit pointer, also takes 12.7 ns. The longer total, 19.7 ns, lies
+the commit pointer, also takes 12.7 ns. The longer total, 19.8 ns, lies
 within the minimum length that the interface datasheet states, 16
-clk_host cycles (32 ns, or 27.2 clk_core cycles), which leaves 12.3 ns
+clk_host cycles (32 ns, or 27.2 clk_core cycles), which leaves 12.2 ns
 for clock uncertainty and the spread of the reset ports. The same length
 applies to each reset alone and to both together, since the chains then
 run at once and none is longer.
+
+The hold flags are levels, so after a release they stay set until their
+own fall has crossed back, and a new reset that met a stale flag would
+return a pointer to zero while its reader runs. The following table
+gives the time from the release of each port until both flags have
+fallen on the far side, with every synchronizer taking three edges.
+
+======================================  ===================  ===================
+Step                                    rst_host_n released  rst_core_n released
+======================================  ===================  ===================
+own synchronizer and the view that      3 clk_host and       3 clk_core and
+sets the flag                           3 clk_core, 9.5 ns   3 clk_core, 7.1 ns
+flag register                           1 clk_core, 1.2 ns   1 clk_core, 1.2 ns
+flag synchronizer                       3 clk_host, 6.0 ns   3 clk_host, 6.0 ns
+total, read_view_hold                   16.7 ns              14.3 ns
+total, read_hold (read side released,   11.5 ns              15.0 ns
+flag register, 3 clk_core)
+======================================  ===================  ===================
+
+The longest, 16.7 ns, sets the recovery time that the interface
+datasheet states: neither reset may be asserted within 10 clk_host
+cycles (20 ns) after either is released.
 
 2.3 Modes
 ---------
@@ -299,7 +329,8 @@ the lane 0 table packet and the bases block of a slice, then the lane 1
 table packet and the qualities block, each block into its own series
 buffer (the qualities buffer is g_lane[0].g_shared.u_quals_series_buf).
 The lane 1 table packet is held on s_axis until the bases block has
-ended. The turn passes only once the lane has read its whole table
+ended, and the lane 0 table packet of the next slice until the
+qualities block has ended. The turn passes only once the lane has read its whole table
 packet, and the new packet's header clears every row valid bit, so no
 row of the bases table serves the qualities. A slice that is known to be
 raw before its lane 1 table packet starts the bases turn with skip, so
