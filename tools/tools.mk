@@ -76,24 +76,6 @@ PNR_GRT_HOOKS      = tools/grt_pre.tcl
 ORFS_GRT_TOOL_ARGS = PRE_GLOBAL_ROUTE_TCL=$(abspath tools/grt_pre.tcl) \
                      CLOCK_TRUNK_LAYERS=$(GRADE_CLOCK_TRUNK_LAYERS)
 
-# The ECO's route step finds the nets whose wiring the edits broke by
-# the layout tool's own wiring check, and holds the clock trunks as the
-# flow's global route does.
-ECO_ROUTE_HOOKS    = tools/eco_wiring.tcl tools/grt_pre.tcl
-ECO_ROUTE_TOOL_ARGS = ECO_WIRING_TCL=$(abspath tools/eco_wiring.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/grt_pre.tcl) \
-                      CLOCK_TRUNK_LAYERS=$(GRADE_CLOCK_TRUNK_LAYERS)
-
 PNR_COMMAND = $(PNR_EXE) -no_splash -exit
 
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
-
-# ----------------------------------------------------------------------
-# Speed grade 938
-# ----------------------------------------------------------------------
-
-# Settings of the grade's synthesis and layout that name a tool's own
-# options. The Makefile passes them to each of the grade's goals.
-G938_TOOL_VARIABLES =
-
-# Release 2.0 takes the release's tool settings.
-R2_TOOL_VARIABLES =
