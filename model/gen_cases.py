@@ -761,8 +761,119 @@ def case_causes():
     return case
 
 
+# ----------------------------------------------------------------------
+# Rows cut short
+# ----------------------------------------------------------------------
+
+ROW_BYTES = 96
+
+
+def zero_led_series(rng, length, size, high=10):
+    """Values 0 to size - 1 in which 0 comes often and is mostly followed
+    by one of the high largest values, so that the upper fields of the
+    row of context 0 are in use."""
+    values = []
+    for _ in range(length):
+        if values and values[-1] == 0 and rng.random() < 0.8:
+            values.append(rng.randrange(size - high, size))
+        elif rng.random() < 0.3:
+            values.append(0)
+        else:
+            values.append(rng.randrange(1, size))
+    return bytes(values)
+
+
+def with_cut_row(data, context, row, length):
+    """A table packet with one more row, for context, of which only the
+    first length bytes are sent."""
+    data = bytearray(data)
+    rows = data[3]
+    if rows >= 64:
+        raise ValueError("no room for another row")
+    data[3] = rows + 1
+    data[96 + rows] = context
+    return bytes(data) + row[:length]
+
+
+def series_of(records, lane):
+    return b"".join(record.quals if lane else record.bases for record in records)
+
+
+def check_cut_reaches(case, label, build, lane, packet):
+    """Fails unless a lane that loaded the cut row, with its missing bytes
+    as zero, would decode the block differently from the data."""
+    padded = packet + bytes(-(len(packet) - 160) % ROW_BYTES)
+    block = build.block(CONTENT_QS if lane else CONTENT_BA)
+    values, error = rans_decode(block.data, block.raw_size, parse_table(padded))
+    if not error and bytes(values) == series_of(build.records, lane):
+        fail(case, label, "loading the cut row would change nothing")
+
+
+def add_cut_slice(case, label, build, lane, packet, code=OK, cause=None):
+    if code == OK:
+        check_cut_reaches(case, label, build, lane, packet)
+
+    def replace_table(packets):
+        packets[2 + lane] = packet_beats(packet, True)
+
+    last_keep = packet_beats(packet, True)[-1].keep
+    if not 1 <= last_keep.bit_length() <= 31:
+        fail(case, label, "the cut row does not end inside its third beat")
+    case.add_slice(label, build, code, tamper=replace_table, cause=cause)
+
+
+def case_cuts():
+    case = Case("cuts", 1111, quality_values=12)
+
+    def good(label):
+        case.add_slice(label + "_next", case.build(case.records(3, read_lengths=[60, 90, 30])))
+
+    # A complete row of context 0 comes first, and a last row for context
+    # 0 is cut to 65 to 95 bytes. It holds either context 0's own row,
+    # whose missing fields the data uses, or another context's row.
+    for lane, length, own in ((1, 65, True), (1, 69, True), (1, 80, False), (1, 95, False),
+                              (0, 65, True), (0, 80, False)):
+        label = "%s_%s_cut%d" % (("bases", "quals")[lane], "own" if own else "other",
+                                 length - 64)
+        records = case.records(5, read_lengths=100)
+        for record in records:
+            series = zero_led_series(case.rng, record.rl, 50)
+            if lane:
+                record.quals = series
+            else:
+                record.bases = series
+        build = case.build(records)
+        table = build.tables[lane]
+        row = table.row(0) if own else table.row(table.order[-1])
+        if own and not any(row[length:]):
+            fail(case, label, "the bytes cut from the row are all zero")
+        add_cut_slice(case, label, build, lane, with_cut_row(table.packet(), 0, row, length))
+        good(label)
+
+    # The only row of a context is cut. A value that comes once, next to
+    # the end of the block, makes that context the one needed last, so
+    # the lane stops at the last step and five records are whole.
+    for lane, name, length in ((1, "quals", 76), (0, "bases", 71)):
+        label = "%s_no_row" % name
+        records = case.records(6, read_lengths=80)
+        last = records[-1]
+        series = bytearray(last.quals if lane else last.bases)
+        series[-2] = next(value for value in range(1, 256)
+                          if value not in series_of(records, lane))
+        if lane:
+            last.quals = bytes(series)
+        else:
+            last.bases = bytes(series)
+        build = case.build(records)
+        packet = build.tables[lane].packet()
+        packet = packet[:len(packet) - ROW_BYTES + length]
+        add_cut_slice(case, label, build, lane, packet, DECODE, CAUSE_SERIES)
+        good(label)
+    return case
+
+
 CASE_BUILDERS = (case_basic, case_workload, case_limits, case_errors, case_resets,
-                 case_long, case_counters, case_pages, case_bases, case_causes)
+                 case_long, case_counters, case_pages, case_bases, case_causes, case_cuts)
 
 
 # ----------------------------------------------------------------------

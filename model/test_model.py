@@ -198,6 +198,36 @@ def test_rans_missing_row():
     assert None in decoded
 
 
+def test_rans_cut_row():
+    # A last row with 65 to 95 of its 96 bytes is not loaded, and the
+    # complete row of its context stays.
+    rng = random.Random(9)
+    values = bytes(rng.choice(b"\x00ACGT") for _ in range(300))
+    table = build_rans_table(values, 0)
+    data = rans_encode(values, table)
+    packet = table.packet()
+    other = table.row(table.order[-1])
+    for length in (65, 80, 95):
+        cut = bytearray(packet)
+        cut[3] += 1
+        cut[96 + len(table.order)] = 0
+        cut = bytes(cut) + other[:length]
+        parsed = parse_table(cut)
+        assert parsed.rows == parse_table(packet).rows, length
+        decoded, error = rans_decode(data, len(values), parsed)
+        assert not error and bytes(decoded) == values
+        whole = parse_table(bytes(cut) + other[length:])
+        assert whole.rows[0] != parsed.rows[0]
+
+    # A cut row that is the only row of its context leaves the context
+    # without a row.
+    parsed = parse_table(packet[:-20])
+    assert table.order[-1] not in parsed.rows
+    assert len(parsed.rows) == len(table.order) - 1
+    _, error = rans_decode(data, len(values), parsed)
+    assert error
+
+
 def test_rans_64_and_65_symbols():
     table = build_rans_table(bytes(range(0, 64)) * 3, 1)
     assert table.symbol_count == 64 and len(table.order) == 64
@@ -867,8 +897,8 @@ def read_words(path):
 def test_case_files_decode():
     cases = HERE.parent / "tests" / "cases"
     names = sorted(folder.name for folder in cases.iterdir())
-    assert names == ["bases", "basic", "causes", "counters", "errors", "limits", "long",
-                     "pages", "resets", "workload"], names
+    assert names == ["bases", "basic", "causes", "counters", "cuts", "errors", "limits",
+                     "long", "pages", "resets", "workload"], names
     for name in names:
         beats = []
         for word in read_words(cases / name / "in.hex"):
