@@ -59,6 +59,8 @@ BEAT_BYTES = 32
 ALL_KEEP = (1 << BEAT_BYTES) - 1
 MAX_SLICE_BYTES = 4096
 MAX_RANS_BYTES = 2048
+SERIES_PAGES = 16
+PAGE_BYTES = 128
 MAX_TABLE_SYMBOLS = 64
 MAX_ARITH_SYMBOLS = 64
 MAX_HUFFMAN_ENTRIES = 16
@@ -775,7 +777,24 @@ def reset_status_beat(entry, code, records):
 # Slice decision and decode
 # ----------------------------------------------------------------------
 
-def slice_outcome(entry):
+def block_pages(size):
+    """Series buffer pages that a rANS block of size symbols takes: one for
+    every 128 bytes or part of them in each quarter, quarter 3 holding
+    the remainder too."""
+    quarter = size // 4
+    return 3 * -(-quarter // PAGE_BYTES) + -(-(size - 3 * quarter) // PAGE_BYTES)
+
+
+def block_fits(size, lanes):
+    # With one lane no page of a block returns while the block is written,
+    # because the assembler waits for the other series, so the block must
+    # fit the pool.
+    if size > MAX_RANS_BYTES:
+        return False
+    return lanes > 1 or block_pages(size) <= SERIES_PAGES
+
+
+def slice_outcome(entry, lanes=2):
     """Fills in the entry's code, records and counter; returns its output beats."""
     config_packet, slice_packet, table0_packet, table1_packet = entry.packets
     number = entry.number & 0xFFFF
@@ -798,7 +817,7 @@ def slice_outcome(entry):
     else:
         found = set()
         for content_id in (CONTENT_BA, CONTENT_QS):
-            if header.blocks[content_id][0] > MAX_RANS_BYTES:
+            if not block_fits(header.blocks[content_id][0], lanes):
                 found.add(BLOCK)
         if any(table.symbol_count > MAX_TABLE_SYMBOLS for table in tables):
             found.add(SYMBOLS)
@@ -847,8 +866,9 @@ class StreamResult:
     waiting: list
 
 
-def decode_stream(beats):
-    """Decodes an input beat sequence into the output of an uninterrupted run."""
+def decode_stream(beats, lanes=2):
+    """Decodes an input beat sequence into the output of an uninterrupted
+    run of a block built with the given number of lanes."""
     entries = []
     expected = KIND_CONFIG
     config_packet = None
@@ -884,7 +904,7 @@ def decode_stream(beats):
         if entry.kind == "protocol":
             out.append(status_beat(entry.number & 0xFFFF, 0, PROTOCOL, 0))
         else:
-            out += slice_outcome(entry)
+            out += slice_outcome(entry, lanes)
         entry.out_count = len(out) - entry.out_first
         finished.append(entry)
     return StreamResult(out, finished, waiting)

@@ -46,8 +46,9 @@ class Expectation:
 
 
 class Case:
-    def __init__(self, name, seed, quality_values=41):
+    def __init__(self, name, seed, quality_values=41, lanes=2):
         self.name = name
+        self.lanes = lanes
         self.rng = random.Random(seed)
         self.quality_values = quality_values
         self.beats = []
@@ -81,7 +82,7 @@ class Case:
         self.expected.append(Expectation(label, "protocol", PROTOCOL))
 
     def run(self):
-        result = decode_stream(self.beats)
+        result = decode_stream(self.beats, self.lanes)
         check(self, result)
         return result
 
@@ -872,8 +873,33 @@ def case_cuts():
     return case
 
 
+# ----------------------------------------------------------------------
+# One lane
+# ----------------------------------------------------------------------
+
+def case_one_lane():
+    case = Case("one_lane", 1212, quality_values=12, lanes=1)
+
+    def good(label):
+        case.add_slice(label + "_next", case.build(case.records(2, read_lengths=[40, 70])))
+
+    # One record of 1 to 8 bases in each slice
+    for length in range(1, 9):
+        case.add_slice("record%d" % length, case.build(case.records(1, read_lengths=length)))
+
+    # Blocks around the limit. With one lane those of 17 pages are BLOCK.
+    for size in range(2042, MAX_RANS_BYTES + 1):
+        lengths = [255] * 8 + [size - 8 * 255]
+        code = BLOCK if size in (2043, 2046, 2047) else OK
+        label = "block%d" % size
+        case.add_slice(label, case.build(case.records(len(lengths), read_lengths=lengths)), code)
+        good(label)
+    return case
+
+
 CASE_BUILDERS = (case_basic, case_workload, case_limits, case_errors, case_resets,
-                 case_long, case_counters, case_pages, case_bases, case_causes, case_cuts)
+                 case_long, case_counters, case_pages, case_bases, case_causes, case_cuts,
+                 case_one_lane)
 
 
 # ----------------------------------------------------------------------

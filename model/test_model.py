@@ -228,6 +228,21 @@ def test_rans_cut_row():
     assert error
 
 
+def test_block_limit_by_lanes():
+    # Blocks of 17 pages are BLOCK with one lane and decode with two
+    records = small_records(41, 9, read_lengths=[255] * 8 + [7])
+    assert sum(record.rl for record in records) == 2047
+    build = encode_slice(records)
+    for lanes, code in ((1, BLOCK), (2, OK)):
+        result = decode_stream(beats_of(build.packets()), lanes)
+        assert result.entries[0].code == code, lanes
+    records[-1].bases = records[-1].bases[:5]
+    records[-1].quals = records[-1].quals[:5]
+    build = encode_slice(records)
+    for lanes in (1, 2):
+        assert decode_stream(beats_of(build.packets()), lanes).entries[0].code == OK
+
+
 def test_rans_64_and_65_symbols():
     table = build_rans_table(bytes(range(0, 64)) * 3, 1)
     assert table.symbol_count == 64 and len(table.order) == 64
@@ -898,7 +913,7 @@ def test_case_files_decode():
     cases = HERE.parent / "tests" / "cases"
     names = sorted(folder.name for folder in cases.iterdir())
     assert names == ["bases", "basic", "causes", "counters", "cuts", "errors", "limits",
-                     "long", "pages", "resets", "workload"], names
+                     "long", "one_lane", "pages", "resets", "workload"], names
     for name in names:
         beats = []
         for word in read_words(cases / name / "in.hex"):
@@ -907,7 +922,7 @@ def test_case_files_decode():
                               (word >> 256) & ALL_KEEP, (word >> 288) & 0xF,
                               bool((word >> 292) & 1)))
         expected = read_words(cases / name / "out.hex")
-        result = decode_stream(beats)
+        result = decode_stream(beats, 1 if name == "one_lane" else 2)
         assert len(result.beats) == len(expected)
         for beat, word in zip(result.beats, expected):
             assert word >> 297 == 0
@@ -941,6 +956,18 @@ def test_case_files_decode():
             rl_sum = sum(int.from_bytes(beat.data[8:10], "little") for beat in headers)
             assert status_bytes(status) == (rl_sum, bytes(16))
         assert in_next == len(beats) and out_next == len(expected)
+
+
+def test_one_lane_cases():
+    # The cases of the one-lane runs give the same output with one lane
+    cases = HERE.parent / "tests" / "cases"
+    for name in ("basic", "workload", "errors", "causes", "cuts"):
+        beats = []
+        for word in read_words(cases / name / "in.hex"):
+            beats.append(Beat((word & ((1 << 256) - 1)).to_bytes(32, "little"),
+                              (word >> 256) & ALL_KEEP, (word >> 288) & 0xF,
+                              bool((word >> 292) & 1)))
+        assert decode_stream(beats, 1).beats == decode_stream(beats, 2).beats, name
 
 
 def test_cases_current():
