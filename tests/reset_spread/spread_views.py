@@ -47,11 +47,22 @@ PORT_SPREAD = """
     {port}_edge   = $realtime;
   end
 
+  // Each use is set from a process of its own, because an intra-assignment
+  // delay holds up the statements after it in some simulators.
+  task automatic spread_{port}(int index, logic value, real delay);
+    #(delay);
+    case (index)
+{cases}
+    endcase
+  endtask
+
   initial begin
 {copies}
     forever begin
       @({port});
-{assignments}
+      fork
+{calls}
+      join_none
     end
   end
 """
@@ -85,10 +96,11 @@ def spread_module(text, ports, name):
             raise SystemExit("%s: port %s has no use" % (name, port))
         declarations = "\n".join("  logic    %s_use%d;" % (port, k) for k in range(uses))
         copies = "\n".join("    %s_use%d = %s;" % (port, k, port) for k in range(uses))
-        assignments = "\n".join("      %s_use%d <= #(spread_draw(%s_period)) %s;" % (
+        cases = "\n".join("      %d: %s_use%d = value;" % (k, port, k) for k in range(uses))
+        calls = "\n".join("        spread_%s(%d, %s, spread_draw(%s_period));" % (
             port, k, port, port) for k in range(uses))
         blocks.append(PORT_SPREAD.format(port=port, clock=clock, declarations=declarations,
-                                         copies=copies, assignments=assignments))
+                                         cases=cases, copies=copies, calls=calls))
         print("%s: %s has %d uses" % (name, port, uses))
 
     lines[end:end] = "".join(blocks).split("\n")
