@@ -785,13 +785,12 @@ def block_pages(size):
     return 3 * -(-quarter // PAGE_BYTES) + -(-(size - 3 * quarter) // PAGE_BYTES)
 
 
-def block_fits(size, lanes):
-    # With one lane no page of a block returns while the block is written,
-    # because the assembler waits for the other series, so the block must
-    # fit the pool.
+def block_fits(content_id, size, lanes):
+    # With one lane the bases block is written whole before the qualities
+    # decode, so no page of it returns in time and it must fit the pool.
     if size > MAX_RANS_BYTES:
         return False
-    return lanes > 1 or block_pages(size) <= SERIES_PAGES
+    return lanes > 1 or content_id != CONTENT_BA or block_pages(size) <= SERIES_PAGES
 
 
 def slice_outcome(entry, lanes=2):
@@ -817,7 +816,7 @@ def slice_outcome(entry, lanes=2):
     else:
         found = set()
         for content_id in (CONTENT_BA, CONTENT_QS):
-            if not block_fits(header.blocks[content_id][0], lanes):
+            if not block_fits(content_id, header.blocks[content_id][0], lanes):
                 found.add(BLOCK)
         if any(table.symbol_count > MAX_TABLE_SYMBOLS for table in tables):
             found.add(SYMBOLS)

@@ -894,6 +894,16 @@ def case_one_lane():
         label = "block%d" % size
         case.add_slice(label, case.build(case.records(len(lengths), read_lengths=lengths)), code)
         good(label)
+
+    # A qualities block of 17 pages after a bases block of 16 decodes,
+    # its last two bytes past the last record.
+    records = case.records(9, read_lengths=[255] * 8 + [5])
+    build = case.build(records)
+    replace_series(build, CONTENT_QS, series_of(records, 1) + bytes([30, 31]))
+    if build.block(CONTENT_QS).raw_size != 2047:
+        fail(case, "quals2047", "the qualities block is not of 2047 symbols")
+    case.add_slice("quals2047", build)
+    good("quals2047")
     return case
 
 

@@ -242,6 +242,17 @@ def test_block_limit_by_lanes():
     for lanes in (1, 2):
         assert decode_stream(beats_of(build.packets()), lanes).entries[0].code == OK
 
+    # The qualities block has no such limit
+    build = encode_slice(records)
+    quals = b"".join(record.quals for record in records) + bytes([30, 31])
+    table = build_rans_table(quals, 1)
+    block = build.block(CONTENT_QS)
+    block.data = rans_encode(quals, table)
+    block.raw_size = len(quals)
+    build.tables[1] = table
+    assert block.raw_size == 2047
+    assert decode_stream(beats_of(build.packets()), 1).entries[0].code != BLOCK
+
 
 def test_rans_64_and_65_symbols():
     table = build_rans_table(bytes(range(0, 64)) * 3, 1)
