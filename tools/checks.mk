@@ -188,27 +188,51 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 # Bench runs beyond sign-off's bench check
 # ----------------------------------------------------------------------
 
-# Sign-off runs its extra bench runs only under coverage and mutants, so
-# they run here as well, with the files of the design file. Each entry
-# of BENCH_RUNS is one run: its plusargs, with commas for spaces.
-BENCH_RUN_DIR = $(CHECKS_DIR)/bench_runs
-BENCH_RUNS    = +test=test_mode +test=causes
-BENCH_RUN_SIM = $(SIM_EXE) sim --top cdec_slice_tb --seed 1 --threads $(NUM_THREADS)
+# Runs that sign-off's bench check can't make: its extra runs, which it
+# makes only under coverage and mutants; the reset views late at each
+# user port (+spread), which needs a simulator that forces an input port
+# apart from its net; the same inside the users, on copies of their RTL
+# written by tests/reset_spread/spread_views.py (+spread=phase); and the
+# one-lane build against the model. Each entry is one run, its plusargs
+# joined by commas.
+BENCH_RUN_DIR       = $(CHECKS_DIR)/bench_runs
+BENCH_RUNS          = +test=test_mode +test=causes
+BENCH_SPREAD_SEEDS  = 1 2 3 4
+BENCH_SPREAD_TESTS  = core_sweep host_sweep core_reset host_reset
+BENCH_ONE_LANE_RUNS = +test=basic +test=workload +test=errors +test=one_lane
+BENCH_RUN_SIM       = $(SIM_EXE) sim --top cdec_slice_tb --threads $(NUM_THREADS)
+
+# One run: $(1) files, $(2) seed, $(3) plusargs with commas, $(4) more
+# options, $(5) log name.
+define bench_run
+	plusargs=$$(echo "$(3)" | tr ',' ' '); \
+	  $(BENCH_RUN_SIM) --seed $(2) $(4) -f $(1) $$plusargs +seed=$(2) +period_ns=1.176 > $(BENCH_RUN_DIR)/$(5).log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $(BENCH_RUN_DIR)/$(5).log; then echo "bench run $(5): PASS"; \
+	  else echo "bench run $(5): FAIL ($(BENCH_RUN_DIR)/$(5).log)"; tail -n 5 $(BENCH_RUN_DIR)/$(5).log; status=1; fi;
+endef
 
 .PHONY: bench-runs
 
 bench-runs: bench-sources
 	rm -rf $(BENCH_RUN_DIR)
-	mkdir -p $(BENCH_RUN_DIR)
+	mkdir -p $(BENCH_RUN_DIR)/spread
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
 	  design.json > $(BENCH_RUN_DIR)/files.f
 	printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v >> $(BENCH_RUN_DIR)/files.f
+	python3 tests/reset_spread/spread_views.py --rtl $(RTL_DIR) --out $(BENCH_RUN_DIR)/spread > $(BENCH_RUN_DIR)/spread.log
+	{ cat $(BENCH_RUN_DIR)/spread/files.f; printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v $(BENCH_FILE); } \
+	  > $(BENCH_RUN_DIR)/spread_all.f
 	status=0; \
 	for run in $(BENCH_RUNS); do \
-	  plusargs=$$(echo "$$run" | tr ',' ' '); \
-	  log=$(BENCH_RUN_DIR)/$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_').log; \
-	  $(BENCH_RUN_SIM) -f $(BENCH_RUN_DIR)/files.f $$plusargs +period_ns=1.176 > $$log 2>&1 || true; \
-	  if grep -q '^BENCH PASS' $$log; then echo "bench run $$plusargs: PASS"; \
-	  else echo "bench run $$plusargs: FAIL ($$log)"; tail -n 5 $$log; status=1; fi; \
+	  $(call bench_run,$(BENCH_RUN_DIR)/files.f,1,$$run,,$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_')) \
+	done; \
+	for test in $(BENCH_SPREAD_TESTS); do \
+	  for seed in $(BENCH_SPREAD_SEEDS); do \
+	    $(call bench_run,$(BENCH_RUN_DIR)/files.f,$$seed,+test=$$test$(checks_comma)+spread,,$${test}_spread_$$seed) \
+	    $(call bench_run,$(BENCH_RUN_DIR)/spread_all.f,$$seed,+test=$$test$(checks_comma)+spread=phase,,$${test}_spread_phase_$$seed) \
+	  done; \
+	done; \
+	for run in $(BENCH_ONE_LANE_RUNS); do \
+	  $(call bench_run,$(BENCH_RUN_DIR)/files.f,1,$$run,-G LANES=1,one_lane_$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_')) \
 	done; \
 	exit $$status
