@@ -328,9 +328,10 @@ With one lane (LANES = 1) the lane serves the two lane channels in turn:
 the lane 0 table packet and the bases block of a slice, then the lane 1
 table packet and the qualities block, each block into its own series
 buffer (the qualities buffer is g_lane[0].g_shared.u_quals_series_buf).
-The lane 1 table packet is held on s_axis until the bases block has
-ended, and the lane 0 table packet of the next slice until the
-qualities block has ended. The turn passes only once the lane has read its whole table
+The parser takes the first beat of a table packet and holds the rest
+on s_axis until the lane reads it: the lane 1 table packet until the
+bases block has ended, and the lane 0 table packet of the next slice
+until the qualities block has ended. The turn passes only once the lane has read its whole table
 packet, and the new packet's header clears every row valid bit, so no
 row of the bases table serves the qualities. A slice that is known to be
 raw before its lane 1 table packet starts the bases turn with skip, so
