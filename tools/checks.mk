@@ -188,27 +188,47 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODEL_STAMP)
 # Bench runs beyond sign-off's bench check
 # ----------------------------------------------------------------------
 
-# Runs that sign-off's bench check can't make: its extra runs, which it
-# makes only under coverage and mutants; the reset views late at each
-# user port (+spread), which needs a simulator that forces an input port
-# apart from its net; the same inside the users, on copies of their RTL
-# written by tests/reset_spread/spread_views.py (+spread=phase); and the
-# one-lane build against the model. Each entry is one run, its plusargs
-# joined by commas.
+# Runs that sign-off's bench check can't make: the design runs of
+# design.json again with the probes bound into the design (output FIFO
+# occupancy and its full points, late reset views at the user ports);
+# sign-off's extra runs, which it makes only under coverage and mutants;
+# the reset views late at each user port (+spread), which needs a
+# simulator that forces an input port apart from its net; the same
+# inside the users, on copies of their RTL written by
+# tests/reset_spread/spread_views.py (+spread=phase); and the one-lane
+# build against the model, with the lane probe. Each entry is one run,
+# its plusargs joined by commas.
 BENCH_RUN_DIR       = $(CHECKS_DIR)/bench_runs
+BENCH_PROBES        = tests/bench_probes/cdec_fifo_probe.sv tests/bench_probes/cdec_spread_probe.sv
+BENCH_ONE_LANE      = tests/bench_probes/cdec_lane_probe.sv tests/bench_probes/cdec_one_lane.sv
 BENCH_RUNS          = +test=test_mode +test=causes
 BENCH_SPREAD_SEEDS  = 1 2 3 4
 BENCH_SPREAD_TESTS  = core_sweep host_sweep core_reset host_reset
 BENCH_ONE_LANE_RUNS = +test=basic +test=workload +test=errors +test=one_lane
 BENCH_RUN_SIM       = $(SIM_EXE) sim --top cdec_slice_tb --threads $(NUM_THREADS)
+BENCH_ONE_LANE_TOPS = --top cdec_one_lane -G LANES=1
+
+# Summary lines that show a probe ran
+BENCH_FIFO_SEEN   = ^output FIFO probe: at most
+BENCH_SPREAD_SEEN = ^reset spread probe: user ports spread
+BENCH_LANE_SEEN   = ^lane probe: [0-9]+ lane 0 table packets
 
 # One run: $(1) files, $(2) seed, $(3) plusargs with commas, $(4) more
-# options, $(5) log name.
+# options, $(5) log name, $(6) summary line of a probe that must run
+# besides the FIFO probe. A run passes only when the simulator exits
+# with 0 and its log has BENCH PASS, the probes' summary lines, and no
+# BENCH FAIL or ERROR line, since the probes report after BENCH PASS.
 define bench_run
-	plusargs=$$(echo "$(3)" | tr ',' ' '); \
-	  $(BENCH_RUN_SIM) --seed $(2) $(4) -f $(1) $$plusargs +seed=$(2) +period_ns=1.176 > $(BENCH_RUN_DIR)/$(5).log 2>&1 || true; \
-	  if grep -q '^BENCH PASS' $(BENCH_RUN_DIR)/$(5).log; then echo "bench run $(5): PASS"; \
-	  else echo "bench run $(5): FAIL ($(BENCH_RUN_DIR)/$(5).log)"; tail -n 5 $(BENCH_RUN_DIR)/$(5).log; status=1; fi;
+	plusargs=$$(echo "$(3)" | tr ',' ' '); log=$(BENCH_RUN_DIR)/$(5).log; \
+	  $(BENCH_RUN_SIM) --seed $(2) $(4) -f $(1) $$plusargs +seed=$(2) +period_ns=1.176 > $$log 2>&1; \
+	  code=$$?; runs=$$((runs + 1)); \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|^ERROR' $$log \
+	    && grep -qE '$(BENCH_FIFO_SEEN)' $$log $(if $(6),&& grep -qE '$(6)' $$log); then \
+	    echo "bench run $(5): PASS"; \
+	  else \
+	    echo "bench run $(5): FAIL (exit $$code, $$log)"; \
+	    grep -E 'BENCH FAIL|^ERROR' $$log | head -n 5; tail -n 3 $$log; failed=$$((failed + 1)); \
+	  fi;
 endef
 
 .PHONY: bench-runs
@@ -218,21 +238,26 @@ bench-runs: bench-sources
 	mkdir -p $(BENCH_RUN_DIR)/spread
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
 	  design.json > $(BENCH_RUN_DIR)/files.f
-	printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v >> $(BENCH_RUN_DIR)/files.f
+	printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v $(BENCH_PROBES) >> $(BENCH_RUN_DIR)/files.f
+	{ cat $(BENCH_RUN_DIR)/files.f; printf '%s\n' $(BENCH_ONE_LANE); } > $(BENCH_RUN_DIR)/one_lane.f
+	python3 -c 'import json, sys; print("\n".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  design.json > $(BENCH_RUN_DIR)/design_runs.txt
+	test "$$(wc -l < $(BENCH_RUN_DIR)/design_runs.txt)" -gt 0
 	python3 tests/reset_spread/spread_views.py --rtl $(RTL_DIR) --out $(BENCH_RUN_DIR)/spread > $(BENCH_RUN_DIR)/spread.log
-	{ cat $(BENCH_RUN_DIR)/spread/files.f; printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v $(BENCH_FILE); } \
+	{ cat $(BENCH_RUN_DIR)/spread/files.f; printf '%s\n' $(MACRO_MODELS) tests/models/ICGx1_ASAP7_75t_R.v $(BENCH_FILE) $(BENCH_PROBES); } \
 	  > $(BENCH_RUN_DIR)/spread_all.f
-	status=0; \
-	for run in $(BENCH_RUNS); do \
+	runs=0; failed=0; \
+	for run in $$(cat $(BENCH_RUN_DIR)/design_runs.txt) $(BENCH_RUNS); do \
 	  $(call bench_run,$(BENCH_RUN_DIR)/files.f,1,$$run,,$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_')) \
 	done; \
 	for test in $(BENCH_SPREAD_TESTS); do \
 	  for seed in $(BENCH_SPREAD_SEEDS); do \
-	    $(call bench_run,$(BENCH_RUN_DIR)/files.f,$$seed,+test=$$test$(checks_comma)+spread,,$${test}_spread_$$seed) \
+	    $(call bench_run,$(BENCH_RUN_DIR)/files.f,$$seed,+test=$$test$(checks_comma)+spread,,$${test}_spread_$$seed,$(BENCH_SPREAD_SEEN)) \
 	    $(call bench_run,$(BENCH_RUN_DIR)/spread_all.f,$$seed,+test=$$test$(checks_comma)+spread=phase,,$${test}_spread_phase_$$seed) \
 	  done; \
 	done; \
 	for run in $(BENCH_ONE_LANE_RUNS); do \
-	  $(call bench_run,$(BENCH_RUN_DIR)/files.f,1,$$run,-G LANES=1,one_lane_$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_')) \
+	  $(call bench_run,$(BENCH_RUN_DIR)/one_lane.f,1,$$run,$(BENCH_ONE_LANE_TOPS),one_lane_$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_'),$(BENCH_LANE_SEEN)) \
 	done; \
-	exit $$status
+	echo "bench runs: $$((runs - failed)) of $$runs pass"; \
+	test $$failed -eq 0
