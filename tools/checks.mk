@@ -218,16 +218,19 @@ BENCH_LANE_SEEN   = ^lane probe: [0-9]+ lane 0 table packets
 # besides the FIFO probe. A run passes only when the simulator exits
 # with 0 and its log has BENCH PASS, the probes' summary lines, and no
 # BENCH FAIL or ERROR line, since the probes report after BENCH PASS.
+# The shell stops at a failing command, so the exit code is caught and
+# every run is made.
 define bench_run
 	plusargs=$$(echo "$(3)" | tr ',' ' '); log=$(BENCH_RUN_DIR)/$(5).log; \
-	  $(BENCH_RUN_SIM) --seed $(2) $(4) -f $(1) $$plusargs +seed=$(2) +period_ns=1.176 > $$log 2>&1; \
-	  code=$$?; runs=$$((runs + 1)); \
+	  $(BENCH_RUN_SIM) --seed $(2) $(4) -f $(1) $$plusargs +seed=$(2) +period_ns=1.176 > $$log 2>&1 \
+	    && code=0 || code=$$?; \
+	  runs=$$((runs + 1)); \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|^ERROR' $$log \
 	    && grep -qE '$(BENCH_FIFO_SEEN)' $$log $(if $(6),&& grep -qE '$(6)' $$log); then \
 	    echo "bench run $(5): PASS"; \
 	  else \
 	    echo "bench run $(5): FAIL (exit $$code, $$log)"; \
-	    grep -E 'BENCH FAIL|^ERROR' $$log | head -n 5; tail -n 3 $$log; failed=$$((failed + 1)); \
+	    grep -m 5 -E 'BENCH FAIL|^ERROR' $$log || true; tail -n 3 $$log; failed=$$((failed + 1)); \
 	  fi;
 endef
 
