@@ -344,3 +344,68 @@ D5    By run 32's times, release 2.1       low     Release 2.1's sign-off runs i
       GB below 40 GB, no room for a third          comparisons. At most two runs go     38,638 MB)
       run.                                         side by side.
 ====  ===================================  ======  ===================================  ========================
+
+8 Review of the reset crossings and the one-lane build
+======================================================
+
+The mended reset crossings (each domain's view of the other reset on
+its own clock, the output FIFO emptied through hold flags,
+specification section 2.2) and the one-lane build (specification
+sections 1 and 3.3) change the architecture, so the plan and the
+interface datasheet were reviewed again against the requirements
+alone. The following table lists the findings. The runs named "bench
+runs" are those of ``make bench-runs``, which carry the checks that
+reach inside the design.
+
+====  ===================================  ======  ===================================  ========================
+ID    Failing case                         Sev.    Fix                                  Covered by
+====  ===================================  ======  ===================================  ========================
+V1    A beat held through a core reset     high    The commit pointer moves only on     +test=core_reset (held
+      with m_axis_tready low, then the             beats that the output stage loaded   beat, then the resent
+      abort and CORE_RESET beats, could            from the FIFO since the read side    slice filling the FIFO
+      advance the commit pointer past the          was last held; the beats after a     and a host reset); the
+      cleared write pointer, and 9 to 11           core reset leave both pointers at    FIFO occupancy rule of
+      words would then enter 8 entries.            zero (specification 2.2). The RTL    the bench runs
+                                                   already behaved so.
+V2    Read literally, "all other           medium  The view, flag and synchronizer      every reset run; the
+      flip-flops have a synchronous                flip-flops take no reset (2.2).      four-state reset run
+      reset" clears the flag
+      synchronizers during the reset, and
+      neither pointer returns to zero.
+V3    A host reset 20 to 60 ns after a     medium  A host reset drops the abort and     +test=both_reset
+      core reset, with the host stopped,           CORE_RESET beats that a core reset   (staggered resets in
+      meets the CORE_RESET beat still              left waiting (datasheet 3.1). A      both orders, half with
+      waiting in the output stage. A               reset that meets a hold flag of the  the host stopped);
+      reset soon after the other's                 last reset still crossing back       recovery rule on the
+      release meets a stale hold flag and          could clear a pointer while its      bench's stimulus
+      clears a pointer while its reader            reader runs, so neither reset may
+      runs.                                        be asserted within 20 ns of a
+                                                   release (derivation in 2.2).
+V4    In test mode the hold flags keep     medium  A test-mode reset lasts at least     +test=test_mode (resets
+      their synchronizers, so a reset of           12 cycles of each clock (datasheet   of exactly 12 clk_host
+      1 to 3 cycles leaves words in the            3.2).                                cycles, with the FIFO
+      FIFO, and m_axis_tvalid rises with                                                filled)
+      no input.
+V5    The datasheet gave BLOCK only above  medium  The one-lane BLOCK sizes are in      one-lane bench runs
+      2048, and no run covered LANES = 1           datasheet sections 2.6, 5.4 and 6;   (basic, workload,
+      or its record rate.                          the model has a lanes option; the    errors, one_lane)
+                                                   one-lane runs check the model's
+                                                   output and a rate of at most 472
+                                                   cycles per record.
+V6    At one lane the next slice's lane 0  medium  That packet waits after its first    one-lane run of the
+      table packet could be read while             beat until the qualities block has   one_lane case (a packet
+      the qualities block still decodes,           ended (3.3).                         held about 2,940 cycles
+      and its rows would replace the                                                    after a 2,048-base
+      qualities rows.                                                                   slice)
+V7    The 938 grade's reset derivation     medium  Section 13 states that the grade is  none; the grade is not
+      used the old steps of 2.2.                   built at commit 81b8911 from the     built from this tree
+                                                   release 1.1 RTL, with that
+                                                   release's reset scheme.
+V8    Sections 4 and 10 still named four   medium  Both rewritten for two               scan shift own check
+      reset synchronizers with                     synchronizers and three views, with  (every scan flip-flop
+      asynchronous clears.                         the views' flip-flops in the scan    in a chain)
+                                                   chains.
+V9    The datasheet gave the release of a  low     Both delays are stated from the      none beyond the
+      view from the other reset's own              port, at most 9.5 ns (3.1).          derivation
+      synchronizer, not from the port.
+====  ===================================  ======  ===================================  ========================
