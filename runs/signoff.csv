@@ -1,18 +1,18 @@
 name,figure,value
 cdec_slice,bench_record_cycles,228
-cdec_slice,cell_area_um2,22194.3
+cdec_slice,cell_area_um2,22206.4
 cdec_slice,core_area_um2,54622.1
 cdec_slice,die_area_um2,56653.7
-cdec_slice,excepted_endpoints,9540
-cdec_slice,exceptions,23
-cdec_slice,hold_slack_ns,0.011006
+cdec_slice,excepted_endpoints,3837
+cdec_slice,exceptions,25
+cdec_slice,hold_slack_ns,0.009875
 cdec_slice,max_delays_ns,1.176
 cdec_slice,period_ns,1.176
-cdec_slice,power_mw,73.1236
-cdec_slice,setup_slack_ns,0.082346
-cdec_slice,synth_cells,86067
-cdec_slice,timed_endpoints,116509
-cdec_slice,wire_length_um,909706
+cdec_slice,power_mw,73.6307
+cdec_slice,setup_slack_ns,0.050913
+cdec_slice,synth_cells,87788
+cdec_slice,timed_endpoints,117077
+cdec_slice,wire_length_um,930024
 cdec_slice_938,bench_record_cycles,228
 cdec_slice_938,cell_area_um2,22157
 cdec_slice_938,core_area_um2,54622.1
