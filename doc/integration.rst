@@ -17,24 +17,32 @@ to the host DMA on clk_host (500 MHz). Behaviour at the ports is
 specified in the cdec_slice interface datasheet, and the implementation
 in the cdec_slice specification.
 
-The block's whole sign-off run on the build that these notes describe
-passed (SIGNOFF PASS), and section 9 gives the limits of this hand-off.
+These notes describe release 3.0, the one configuration that the tree
+builds. It holds the base count of release 1.1, the clock gates and
+spare cells of release 2.0 and the decode cause of release 2.1. It was
+laid out afresh on the outline, macro places, pin regions and power
+grid of release 2.0, so each pin keeps its edge and region, while its
+place within the region is this layout's own (section 2.1). The block's
+whole sign-off run on the build that these notes describe passed
+(SIGNOFF PASS), and section 9 gives the limits of this hand-off.
 
 1.1 Sources of the figures
 --------------------------
 
 Every figure in these notes comes from one of the runs in the following
-table. Each table below names its run and the file that holds its
+table, both made on one build (run 41) in a clean clone of commit
+e6053fb. Each table below names its run and the file that holds its
 figures, so that a new build refreshes the table from the same file.
 
 =====  ============================================  ==========================
 Run    Command and build                             Files
 =====  ============================================  ==========================
-H      ``make handoff`` within ``make signoff``,      ``build/handoff/``
-       run in a clean clone of commit 221b000
-S      ``signoff run signoff/cdec_slice.toml -j 4     ``build/signoff_full/``
-       --record`` within the same ``make signoff``    ``report.json``
-       (verdict SIGNOFF PASS)
+H      ``make handoff`` on the build of run 41, in   ``build/handoff/``
+       a clean clone of commit e6053fb
+S      ``make signoff-run`` on the same build,       ``build/signoff_full/``
+       which runs ``signoff run                      ``report.json``
+       signoff/cdec_slice.toml -j 4 --record``
+       (verdict SIGNOFF PASS, 28 checks passed)
 =====  ============================================  ==========================
 
 Figures marked "estimate" rest on the typical-only Liberty views of the
@@ -53,9 +61,9 @@ Positions are pin centres from the lower-left corner of the block, in y
 on the west and east edges and in x on the south edge. Each pin is a
 0.024 x 0.084 um shape at the block edge.
 
-=====  =============  ====  =====  =====================
+=====  =============  ====  =====  ========================
 Edge   Port group     Pins  Layer  Position (um)
-=====  =============  ====  =====  =====================
+=====  =============  ====  =====  ========================
 west   s_axis_tdata   256   M4     72.588 to 97.068
 west   s_axis_tkeep   32    M4     97.164 to 100.140
 west   s_axis_tlast   1     M4     100.236
@@ -63,21 +71,21 @@ west   s_axis_tready  1     M4     100.332
 west   s_axis_tuser   4     M4     100.428 (bit 0), 128.844
                                    to 129.036 (bits 3 to 1)
 west   s_axis_tvalid  1     M4     100.524
-south  rst_host_n     1     M5     5.676
-south  clk_core       1     M5     5.772
+south  clk_core       1     M5     5.676
+south  clk_host       1     M5     5.772
 south  rst_core_n     1     M5     5.868
-south  clk_host       1     M5     5.964
-south  scan_in        16    M5     8.076 to 75.564
+south  rst_host_n     1     M5     5.964
+south  scan_in        16    M5     8.076 to 9.516
 south  scan_en        1     M5     20.652
-south  scan_out       16    M5     59.244 to 66.732
-south  test_mode      1     M5     75.948
+south  test_mode      1     M5     69.804
+south  scan_out       16    M5     74.508 to 75.948
 east   m_axis_tdata   256   M4     4.044 to 28.524
 east   m_axis_tkeep   32    M4     28.620 to 31.596
 east   m_axis_tlast   1     M4     31.692
 east   m_axis_tready  1     M4     31.788
 east   m_axis_tuser   8     M4     31.884 to 32.556
 east   m_axis_tvalid  1     M4     32.652
-=====  =============  ====  =====  =====================
+=====  =============  ====  =====  ========================
 
 Bits within a bus are not in index order along the edge. The LEF view
 gives the exact place of each pin.
@@ -105,15 +113,15 @@ scan_out[15:0]                 shift  clk_core  2,000 / 0 ps
 The mean clock arrival that the budgets count from is given in the
 following table (run S, ``report.json``, figures
 ``clock_arrival_CLOCK_func_CORNER_ns``). The registers on the port paths
-lie within 15.25 ps of that mean at every corner (run S, figure
+lie within 10.15 ps of that mean at every corner (run S, figure
 ``port_skew_ns``, at a scan port register in shift mode), and within
-8.16 ps in func mode (run S, check ``clocks``).
+7.85 ps in func mode (run S, check ``clocks``).
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  286.4 ps  212.4 ps  176.7 ps
-clk_host  204.3 ps  153.8 ps  129.4 ps
+clk_core  297.0 ps  219.3 ps  181.3 ps
+clk_host  190.9 ps  145.2 ps  123.4 ps
 ========  ========  ========  ========
 
 2.3 Electrical assumptions
@@ -143,26 +151,26 @@ The pin capacitance of each port group is given in the following table
 =============  =========  ====  ===============
 Port group     Direction  Pins  Capacitance, fF
 =============  =========  ====  ===============
-clk_core       input      1     1.458
-clk_host       input      1     2.639
-rst_core_n     input      1     2.009
-rst_host_n     input      1     0.910
-s_axis_tdata   input      256   0.730 to 7.245
-s_axis_tkeep   input      32    1.066 to 4.235
-s_axis_tlast   input      1     0.898
-s_axis_tuser   input      4     0.009 to 1.065
-s_axis_tvalid  input      1     4.474
-m_axis_tready  input      1     0.902
-scan_en        input      1     0.768
-test_mode      input      1     3.331
-scan_in        input      16    0.714 to 1.208
-s_axis_tready  output     1     0.410
-m_axis_tdata   output     256   0.194 to 1.794
-m_axis_tkeep   output     32    0.226 to 1.718
-m_axis_tlast   output     1     0.341
-m_axis_tuser   output     8     0.330 to 0.843
-m_axis_tvalid  output     1     0.427
-scan_out       output     16    0.197 to 0.349
+clk_core       input      1     1.211
+clk_host       input      1     2.565
+rst_core_n     input      1     0.852
+rst_host_n     input      1     2.208
+s_axis_tdata   input      256   0.736 to 7.007
+s_axis_tkeep   input      32    1.206 to 6.106
+s_axis_tlast   input      1     3.947
+s_axis_tuser   input      4     0.009 to 4.760
+s_axis_tvalid  input      1     5.790
+m_axis_tready  input      1     5.902
+scan_en        input      1     0.759
+test_mode      input      1     0.803
+scan_in        input      16    0.734 to 1.010
+s_axis_tready  output     1     1.335
+m_axis_tdata   output     256   0.241 to 3.965
+m_axis_tkeep   output     32    0.266 to 2.315
+m_axis_tlast   output     1     0.542
+m_axis_tuser   output     8     0.418 to 1.073
+m_axis_tvalid  output     1     0.690
+scan_out       output     16    0.184 to 0.381
 =============  =========  ====  ===============
 
 3 Clocks
@@ -172,9 +180,9 @@ clk_core is the memory controller's fabric clock divided by eight. The
 chip delivers this divided clock to clk_core, and the memory controller
 launches and captures s_axis on it, because the input stream crosses no
 clock domain. clk_host is asynchronous to clk_core, and the block
-crosses between them inside, through its output FIFO. Both clock pins
-sit at the west end of the south edge, next to the card's clock
-generator.
+crosses between them inside, through its output FIFO and its reset
+views. Both clock pins sit at the west end of the south edge, next to
+the card's clock generator.
 
 Each domain has one tree from its pin to every register and SRAM clock
 pin. The chip balances the clocks of the memory controller and of the
@@ -188,14 +196,14 @@ of skew in each domain.
 ========  ======  ========  ======  =========  =========  =========  =========
 Clock     Corner  Derates   Sinks   Early min  Late min   Late mean  Late max
 ========  ======  ========  ======  =========  =========  =========  =========
-clk_core  SS      derated   26,710  240.1 ps   293.2 ps   312.2 ps   325.9 ps
-clk_core  SS      nominal   26,710  252.7 ps   267.0 ps   284.3 ps   296.6 ps
-clk_core  FF      derated   26,710  153.5 ps   176.2 ps   187.6 ps   198.4 ps
-clk_core  FF      nominal   26,710  161.6 ps   167.8 ps   178.7 ps   189.0 ps
-clk_host  SS      derated   399     171.8 ps   203.4 ps   220.5 ps   223.8 ps
-clk_host  SS      nominal   399     180.8 ps   186.0 ps   201.3 ps   204.0 ps
-clk_host  FF      derated   399     115.2 ps   130.6 ps   136.4 ps   138.3 ps
-clk_host  FF      nominal   399     121.3 ps   124.4 ps   129.9 ps   131.7 ps
+clk_core  SS      derated   26,901  252.0 ps   307.4 ps   323.2 ps   338.8 ps
+clk_core  SS      nominal   26,901  265.3 ps   279.9 ps   294.3 ps   308.4 ps
+clk_core  FF      derated   26,901  157.1 ps   181.9 ps   192.0 ps   203.5 ps
+clk_core  FF      nominal   26,901  165.4 ps   173.3 ps   182.9 ps   193.8 ps
+clk_host  SS      derated   418     160.1 ps   189.3 ps   203.0 ps   209.1 ps
+clk_host  SS      nominal   418     168.5 ps   173.6 ps   185.7 ps   191.3 ps
+clk_host  FF      derated   418     103.2 ps   118.7 ps   127.1 ps   131.3 ps
+clk_host  FF      nominal   418     108.6 ps   113.1 ps   121.0 ps   125.1 ps
 ========  ======  ========  ======  =========  =========  =========  =========
 
 The clk_core sinks include the clock pins of the 11 SRAMs, and the
@@ -206,61 +214,81 @@ clock pins.
 4 Resets
 ========
 
-Both resets are asynchronous, active low and synchronized inside the
-block, each in its own domain and, through a second synchronizer, in
-the other domain. All flip-flops except the reset synchronizers are
-reset on a clock edge, so both clocks must run while a reset is
-asserted. The minimum lengths of the following table hold for each
-reset alone and for both together (cdec_slice interface datasheet,
-section 3.1, derived in the cdec_slice specification, section 2.2).
+Both resets are asynchronous and active low. Each is asserted at once
+and released through a two-stage synchronizer in its own domain. Each
+domain sees the other domain's reset through a reset view, two
+flip-flops on its own clock, so that the view asserts and releases on
+that clock. No reset clears the words of the output FIFO. Its pointers
+return to zero through two hold flags that cross between the domains.
+Every other flip-flop takes its reset on a clock edge, so both clocks
+must run while a reset is asserted. The behaviour at the ports is
+stated in the cdec_slice interface datasheet (section 3), and the times
+are derived in the cdec_slice specification (section 2.2).
 
-==========  ===========================  =======================================
-Reset       Minimum length               Covers
-==========  ===========================  =======================================
-rst_core_n  16 clk_host cycles (32 ns,   synchronizers, gated banks, the reset
-            27.2 clk_core cycles)        handshake into clk_host and the FIFO
-                                         clear (27.8 ns)
-rst_host_n  16 clk_host cycles (32 ns)   synchronizers, gated banks, the reset
-                                         handshake into clk_core and the FIFO
-                                         clear (29.4 ns)
-==========  ===========================  =======================================
+The chip must keep to the reset times of the following table.
 
-At power-up both resets are asserted together for at least this length
-with both clocks running, and they may be released in either order.
-Either reset may also be asserted alone, at any time, for the same
-minimum length. No port accepts a transfer while the logic behind it is
-in reset. s_axis_tready is low from the first clk_core edge after
-rst_core_n falls until release, and m_axis_tvalid is low from the first
-clk_host edge after rst_host_n falls. After release s_axis_tready can
-rise in the first clk_core cycle, and m_axis_tvalid stays low in the
-first clk_host cycle.
+========================  ====================================================
+Rule                      Time
+========================  ====================================================
+minimum length            16 clk_host cycles (32 ns) for each reset alone and
+                          for both together, or 28 cycles for a source that
+                          counts clk_core cycles
+recovery time             10 clk_host cycles (20 ns) after either reset is
+                          released, in which neither reset may be asserted
+minimum length in         12 cycles of each clock
+test_mode
+========================  ====================================================
 
-Each reset has the effect on the output of the following table, which
-the interface datasheet (section 3.1) states in full.
+At power-up both resets are asserted together for at least the minimum
+length with both clocks running. Resets that overlap are free, and
+either reset may be asserted alone at any time outside the recovery
+time. The views of the following table carry each reset into the other
+domain. A view sees the assertion at the second or third edge of its own
+clock after the port falls, and the release at most 9.5 ns after the
+port rises.
+
+===============  ========  ==========  ============================================
+View             Clock     Reset port  Users
+===============  ========  ==========  ============================================
+host_reset_core  clk_core  rst_host_n  assembler, output FIFO write side
+core_reset_host  clk_host  rst_core_n  output FIFO read side, output port
+rst_out_fifo     clk_core  rst_core_n  output FIFO write side
+===============  ========  ==========  ============================================
+
+No port accepts a transfer while the logic behind it is in reset. What
+the host sees after each reset is given in the following table, in
+short. The interface datasheet (section 3.1) states it in full.
 
 ================  ========================================================
-Reset             Output
+Reset             At the ports
 ================  ========================================================
-rst_core_n alone  A beat that is already presented stays until it is
-                  accepted. An unfinished record packet then ends with an
-                  abort beat, and an open slice with a CORE_RESET status
-                  beat. Slice numbers restart at 0. Beats presented within
-                  six clk_host cycles of the assertion may still transfer
-                  before the abort beat.
-rst_host_n alone  m_axis_tvalid is low during the reset and in the first
-                  cycle after it. One HOST_RESET status beat then follows
-                  for each open slice, oldest first, and the next slice
-                  starts at its first record. The input side sees the
-                  FIFO full for as long as it sees the host reset.
+rst_core_n alone  s_axis_tready is low from the first clk_core edge after
+                  the assertion and rises at the third clk_core edge after
+                  the release. A beat that is already presented stays
+                  until it is accepted. An unfinished record packet then
+                  ends with an abort beat, and an open slice with a
+                  CORE_RESET status beat. Beats that the output stage
+                  takes from the FIFO up to the second or third clk_host
+                  edge after the assertion may still transfer before the
+                  abort beat. Slice numbers restart at 0.
+rst_host_n alone  m_axis_tvalid is low from the first clk_host edge after
+                  the assertion until the first cycle after the release,
+                  and m_axis_tready must be low while rst_host_n is low.
+                  One HOST_RESET status beat then follows for each open
+                  slice, oldest first, and the next slice starts at its
+                  first record. An abort beat or CORE_RESET beat that a
+                  core reset left waiting is dropped.
 both              Everything returns to its reset value. No abort or
-                  status beat is sent, and the output restarts with slice
-                  number 0.
+                  status beat is sent.
 ================  ========================================================
 
-The reset ports are bounded to the clear pins of their synchronizers by
-one clk_core period (1,176 ps), without a hold check, since assertion
-is asynchronous and release is resynchronized. In test_mode the reset
-ports drive the block's resets directly.
+Each reset port is bounded by one clk_core period (1,176 ps) to the
+clear pins of its own synchronizer and on to the registers that it
+resets, without a hold check, since assertion is asynchronous and
+release is resynchronized. The views and the hold flags are bounded by
+the same period into the first stage of their synchronizers. In
+test_mode the reset ports drive the resets and the views directly,
+without the synchronizers.
 
 5 Test
 ======
@@ -290,12 +318,13 @@ each scan port is given in section 2.2.
 
 The block has 16 chains, chain k running from scan_in[k] to
 scan_out[k]. Every flip-flop except the two of each reset synchronizer
-is a scan flip-flop. Chains 0 to 14 hold clk_core flip-flops only.
-Chain 15 holds the 394 clk_host flip-flops first, then a lockup latch
-(scan_lockup_latch, a DLLx1), then clk_core flip-flops. Every chain
-holds 1,693 or 1,694 flip-flops, within 0.1% of the mean length of
-1,693.1, where the specification allows 10%. Each scan port has a
-buffer at its pin.
+is a scan flip-flop, including those of the reset views, the hold flags
+and their synchronizers, and the chains hold all 27,303 of them. Chains
+0 to 14 hold clk_core flip-flops only. Chain 15 holds the 415 clk_host
+flip-flops first, then a lockup latch (scan_lockup_latch, a DLLx1),
+then clk_core flip-flops. Every chain holds 1,706 or 1,707 flip-flops,
+within 0.1% of the mean length of 1,706.4, where the specification
+allows 10%. Each scan port has a buffer at its pin.
 
 The lockup latch is clocked from the clk_host pin, ahead of every clock
 gate, and is transparent while clk_host is low. It holds the last
@@ -313,29 +342,34 @@ at scan_in[k] after n shift cycles.
 The following table gives each chain's length, its first flip-flop
 (head, next to scan_in) and its last (tail, next to scan_out), from the
 stitching report (section "Scan chains (domain, length, head, tail)" of
-``build/place/scan_chains.txt``). Lengths count flip-flops only, not the
-lockup latch.
+``build/place/scan_chains.txt`` in the build of run 41, with the
+report's escape characters left out). Lengths count flip-flops only,
+not the lockup latch.
 
-=====  =======================  ======  ===============================================================  ================================================================  =======
-Chain  Domain                   Length  Head                                                             Tail                                                              Inverts
-=====  =======================  ======  ===============================================================  ================================================================  =======
-0      clk_core                 1,693   u_out_fifo.g_entry[7].entry_data[144]$_SDFF_PP0_                 u_out_fifo.g_entry[1].entry_data[194]$_SDFF_PP0_                  yes
-1      clk_core                 1,693   u_out_fifo.g_entry[5].entry_data[193]$_SDFF_PP0_                 u_config.g_copy[1].g_table[1].g_entry[10].entry_q[8]$_SDFF_PP0_   yes
-2      clk_core                 1,693   u_config.g_copy[1].g_table[1].g_entry[11].entry_q[8]$_SDFF_PP0_  u_out_fifo.g_entry[3].entry_data[85]$_SDFF_PP0_                   yes
-3      clk_core                 1,693   u_out_fifo.g_entry[5].entry_data[91]$_SDFF_PP0_                  u_assembler.out_tdata[122]$_SDFFE_PP0P_                           yes
-4      clk_core                 1,693   u_out_fifo.g_entry[2].entry_data[182]$_SDFF_PP0_                 u_config.g_copy[0].g_table[2].g_entry[13].entry_q[12]$_SDFF_PP0_  yes
-5      clk_core                 1,693   u_config.g_copy[1].g_table[3].g_entry[1].entry_q[13]$_SDFF_PP0_  g_lane[1].u_series_buf.queue_bytes[1][1]$_SDFFE_PP0P_             yes
-6      clk_core                 1,693   g_lane[1].u_series_buf.queue_data[0][4]$_SDFFE_PP0P_             u_config.g_copy[0].g_table[4].g_entry[7].entry_q[1]$_SDFF_PP0_    yes
-7      clk_core                 1,693   u_config.g_copy[1].g_table[4].g_entry[7].entry_q[1]$_SDFF_PP0_   u_config.g_copy[0].g_symbol[43].symbol_q[2]$_SDFF_PP0_            yes
-8      clk_core                 1,693   u_config.g_copy[0].g_symbol[42].symbol_q[0]$_SDFF_PP0_           u_config.g_copy[0].g_table[1].g_entry[5].entry_q[1]$_SDFF_PP0_    yes
-9      clk_core                 1,693   u_config.g_copy[0].g_table[1].g_entry[5].entry_q[0]$_SDFF_PP0_   g_lane[1].u_rans_lane.row_mask[48]$_SDFF_PP0_                     yes
-10     clk_core                 1,693   g_lane[1].u_rans_lane.row_mask[45]$_SDFF_PP0_                    g_lane[1].u_series_buf.last_count[0][3][3]$_SDFFE_PP0P_           yes
-11     clk_core                 1,693   g_lane[1].u_series_buf.written[1][3][2]$_SDFFE_PP0P_             u_out_fifo.g_entry[0].entry_data[141]$_SDFF_PP0_                  yes
-12     clk_core                 1,693   u_out_fifo.g_entry[2].entry_data[141]$_SDFF_PP0_                 g_lane[1].u_rans_lane.stage0[15]$_SDFF_PP0_                       yes
-13     clk_core                 1,693   g_lane[1].u_rans_lane.stage0[14]$_SDFF_PP0_                      g_lane[1].u_rans_lane.stage0[85]$_SDFF_PP0_                       yes
-14     clk_core                 1,693   g_lane[1].u_rans_lane.order_low[189]$_SDFF_PP0_                  g_lane[1].u_rans_lane.row_valid[25]$_SDFFE_PP0P_                  yes
-15     clk_host, then clk_core  1,694   u_out_port.slice_counter[9]$_SDFFE_PP0P_                         u_out_fifo.g_entry[6].entry_data[144]$_SDFF_PP0_                  no
-=====  =======================  ======  ===============================================================  ================================================================  =======
+=====  =======================  ======  ================================================================  ===============================================================  =======
+Chain  Domain                   Length  Head                                                              Tail                                                             Inverts
+=====  =======================  ======  ================================================================  ===============================================================  =======
+0      clk_core                 1,706   u_config.g_copy[1].g_table[7].g_entry[12].entry_q[17]$_SDFF_PP0_  u_out_fifo.g_entry[3].entry_data[304]$_DFF_P_                    no
+1      clk_core                 1,706   u_out_fifo.g_entry[3].entry_data[307]$_DFF_P_                     u_config.g_copy[0].g_table[7].g_entry[14].entry_q[2]$_SDFF_PP0_  no
+2      clk_core                 1,707   u_config.g_copy[0].g_table[7].g_entry[15].entry_q[2]$_SDFF_PP0_   u_config.g_copy[0].g_table[6].g_entry[0].entry_q[14]$_SDFF_PP0_  yes
+3      clk_core                 1,706   u_config.g_copy[0].g_table[6].g_entry[0].entry_q[6]$_SDFF_PP0_    u_out_fifo.g_entry[7].entry_data[280]$_DFF_P_                    no
+4      clk_core                 1,707   u_out_fifo.g_entry[0].entry_data[339]$_DFF_P_                     u_config.g_copy[1].g_table[1].g_entry[7].entry_q[9]$_SDFF_PP0_   yes
+5      clk_core                 1,706   u_config.g_copy[0].g_table[0].g_entry[3].entry_q[12]$_SDFF_PP0_   u_config.g_copy[0].g_table[4].g_entry[1].entry_q[16]$_SDFF_PP0_  no
+6      clk_core                 1,707   u_config.g_copy[1].g_table[4].g_entry[1].entry_q[16]$_SDFF_PP0_   g_lane[0].u_series_buf.size[0][2]$_DFFE_PP_                      yes
+7      clk_core                 1,706   g_lane[0].u_series_buf.size[1][9]$_DFFE_PP_                       u_bbuf_arbiter.g_client[0].window[59]$_SDFFE_PP0P_               no
+8      clk_core                 1,706   u_bbuf_arbiter.g_client[0].window[57]$_SDFFE_PP0P_                u_bbuf_arbiter.g_client[0].g_slot[0].word_q[85]$_SDFF_PP0_       no
+9      clk_core                 1,707   u_in_parser.main_data[174]$_DFF_P_                                g_lane[1].u_rans_lane.row[566]$_SDFF_PP0_                        yes
+10     clk_core                 1,706   g_lane[1].u_rans_lane.row[517]$_SDFF_PP0_                         u_config.g_copy[1].g_symbol[30].symbol_q[3]$_SDFF_PP0_           no
+11     clk_core                 1,707   u_config.g_copy[1].g_symbol[30].symbol_q[5]$_SDFF_PP0_            u_arith.symbol[1]$_DFFE_PP_                                      yes
+12     clk_core                 1,706   u_arith.odd_group[2][3]$_DFF_P_                                   u_in_parser.bw_data[68]$_DFF_P_                                  no
+13     clk_core                 1,707   u_in_parser.bw_data[59]$_DFF_P_                                   g_lane[0].u_rans_lane.order_high[57]$_SDFF_PP0_                  yes
+14     clk_core                 1,706   g_lane[0].u_rans_lane.stage0[85]$_SDFF_PP0_                       g_lane[1].u_rans_lane.row_valid[46]$_SDFFE_PP0P_                 no
+15     clk_host, then clk_core  1,707   u_core_reset_host_sync.reset_stage1$_DFF_P_                       u_config.g_copy[1].g_table[7].g_entry[10].entry_q[7]$_SDFF_PP0_  yes
+=====  =======================  ======  ================================================================  ===============================================================  =======
+
+The scan shift simulation of the own checks on the routed netlist of
+that build passed through every chain, with the lengths and inversions
+of the table.
 
 Only shift is timed for test. A capture cycle (scan_en at 0 with
 test_mode at 1) has no constraints of its own, so capture at speed is
@@ -370,15 +404,15 @@ out.
 =============================  ====================================================
 Figure                         Value
 =============================  ====================================================
-total power, workload at TT    73.1 mW (estimate)
-of it in the SRAMs             55.3 mW (estimate)
-clock network                  7.2 mW
-sequential cells               6.2 mW
+total power, workload at TT    73.6 mW (estimate)
+of it in the SRAMs             55.5 mW (estimate)
+clock network                  7.1 mW
+sequential cells               6.6 mW
 combinational cells            4.4 mW
 leakage                        1.6 mW
-workload                       29,600 ns, 2,164 nJ (estimate)
-static IR drop, VDD            0.74%, 5.17 mV (estimate)
-static IR drop, VSS            0.64%, 4.51 mV (estimate)
+workload                       29,600 ns, 2,179 nJ (estimate)
+static IR drop, VDD            0.82%, 5.74 mV (estimate)
+static IR drop, VSS            0.60%, 4.23 mV (estimate)
 =============================  ====================================================
 
 The drop is measured from the M9 straps, each rail held ideal at its 13
@@ -414,13 +448,13 @@ group has a violating endpoint, so every TNS is 0.
 =====  ======  =====  ==========  ==========  ==========  ============
 Mode   Corner  Check  clk_core    clk_host    path delay  asynchronous
 =====  ======  =====  ==========  ==========  ==========  ============
-func   SS      setup  +75.8 ps    +291.4 ps   +220.0 ps   +988.5 ps
-func   SS      hold   +19.6 ps    +46.0 ps    no path     no path
-func   FF      hold   +11.4 ps    +14.3 ps    no path     no path
-shift  SS      setup  +4,933.4    +4,372.8    +474.4 ps   no path
+func   SS      setup  +41.1 ps    +309.0 ps   +246.4 ps   +926.9 ps
+func   SS      hold   +25.8 ps    +36.4 ps    no path     no path
+func   FF      hold   +10.6 ps    +12.4 ps    no path     no path
+shift  SS      setup  +4,942.3    +4,536.8    +424.9 ps   no path
                       ps          ps
-shift  SS      hold   +19.6 ps    +46.0 ps    no path     no path
-shift  FF      hold   +11.4 ps    +14.3 ps    no path     no path
+shift  SS      hold   +25.8 ps    +36.4 ps    no path     no path
+shift  FF      hold   +10.6 ps    +12.4 ps    no path     no path
 =====  ======  =====  ==========  ==========  ==========  ============
 
 The "path delay" group holds the crossings and reset ports under their
@@ -434,14 +468,14 @@ is the worst of its group.
 =====  ======  =====  =============  ================
 Mode   Corner  Check  Into an SRAM   Out of an SRAM
 =====  ======  =====  =============  ================
-func   SS      setup  +176.9 ps      +209.5 ps
-func   SS      hold   +91.6 ps       +154.5 ps
-func   FF      hold   +13.1 ps       +173.3 ps
+func   SS      setup  +144.4 ps      +257.2 ps
+func   SS      hold   +92.6 ps       +153.2 ps
+func   FF      hold   +13.8 ps       +172.8 ps
 =====  ======  =====  =============  ================
 
 These reports time the flow's own final extraction. The sign-off run
-extracts the layout again and gave +82.3 ps for setup (func, SS) and
-+11.0 ps for hold (FF, both modes) (run S, figures ``setup_slack_ns``
+extracts the layout again and gave +50.9 ps for setup (func, SS) and
++9.9 ps for hold (FF, both modes) (run S, figures ``setup_slack_ns``
 and ``hold_slack_ns``).
 
 7.2 Timing views
@@ -463,14 +497,15 @@ where "shift" is the median change of a table value.
 ==========================  ==========================  =========================
 Arc kind                    SS view                     FF view
 ==========================  ==========================  =========================
-setup at inputs             derated, shift +27 to +29   derated, shift +12 ps
-                            ps
-hold at inputs              derated, shift +33 ps       derated, shift +12 ps
-minimum period              derated, +132 ps (1.118     derated, +35 ps (1.057
+setup at inputs             derated, shift +30.1 to     derated, shift +12.4 to
+                            +31.5 ps                    +12.5 ps
+hold at inputs              derated, shift +34.4 to     derated, shift +12.1 to
+                            +34.9 ps                    +12.2 ps
+minimum period              derated, +118.1 ps (1.110   derated, +30.9 ps (1.051
                             times)                      times)
-minimum pulse width         derated, shift +32 to +33   derated, shift +13 to +15
-                            ps                          ps
-clock to output, late and   unchanged (0 of 37,530      unchanged (0 of 39,507
+minimum pulse width         derated, shift +28.3 to     derated, shift +12.5 to
+                            +33.2 ps                    +14.5 ps
+clock to output, late and   unchanged (0 of 39,746      unchanged (0 of 45,689
 early                       values)                     values)
 clock tree path             unchanged                   unchanged
 ==========================  ==========================  =========================
@@ -491,14 +526,15 @@ routed database into ``build/handoff/``, one session for each corner and
 mode, and fails when a view is missing, empty or lacks what the table
 gives. ``manifest.txt`` lists the sha256 sum of every file and names
 the commit and whether the tree had uncommitted changes (in run H,
-commit 221b000 with 2 paths changed: the routed and clock pictures in
-runs/, which ``make gds`` draws again before the hand-off). Its first three
+commit e6053fb with 2 paths changed: the spare map and its table in
+doc/, which ``make spare-map`` writes again from the build's
+placement). Its first three
 lines are comments, so ``grep -v '^#' manifest.txt | sha256sum
 -c`` checks the folder.
 
-======================  ============================  =============================================
+======================  ============================  ==============================================
 View                    File                          Contents, and the stage it comes from
-======================  ============================  =============================================
+======================  ============================  ==============================================
 GDS                     cdec_slice.gds                routed and filled layout merged with the cell
                                                       layouts at the final stage, with the SRAMs
                                                       as empty cells
@@ -522,7 +558,7 @@ grade set-up            grade/grade.tcl, grade.mk,    derates by corner, transit
                         grade_setup.py,               clock trunk layers, derived from the kit at
                         liberty_limits.txt            the grade stage, with the script
 clock-layer report      clock_layers.txt              non-leaf clock wire by layer at the final
-                                                      stage (100.00% of 18,845.2 um on M5 to M7 in
+                                                      stage (100.00% of 14,911.7 um on M5 to M7 in
                                                       run H)
 stage figures           final_clocks.txt,             the flow's own clock and slack figures at the
                         final_figures.txt             final stage
@@ -533,7 +569,7 @@ timing reports          timing/func_SS.rpt,           setup and hold at SS with 
 derates in the models   liberty_derates.txt           the comparison of section 7.2
 view checks             view_check.txt                the checks of each view, with the pin map and
                                                       the port capacitance
-======================  ============================  =============================================
+======================  ============================  ==============================================
 
 9 Limits of the hand-off
 ========================
@@ -544,9 +580,10 @@ only by estimate.
 ==============================  ==============================================
 Item                            Status
 ==============================  ==============================================
-sign-off                        SIGNOFF PASS in run S. The testbench lets 4
-                                of 30 mutants and 4 of 20 control mutants
-                                survive (86.7% and 80.0% caught)
+sign-off                        SIGNOFF PASS in run S, with 28 checks
+                                passed. The testbench lets 4 of 30 mutants
+                                and 4 of 20 control mutants survive (86.7%
+                                and 80.0% caught)
 SRAM layout                     none in the kit's abstracts, so DRC and LVS
                                 take the SRAMs as their LEF pins
 SRAM timing and power           typical-only views, so every figure on an
@@ -560,8 +597,9 @@ timing models                   write_timing_model leaves out exceptions with
                                 -through or -to, so a view can be tighter than
                                 the block, and its delay arcs carry no derate
 extraction                      the reports and views use the flow's
-                                extraction, and sign-off's own differs by a
-                                few ps
+                                extraction. Sign-off's own gave 9.8 ps more
+                                setup slack and 0.7 ps less hold slack
+                                (section 7.1)
 DRC                             the deck ran on 122 of the die's 609 windows
                                 (run S)
 LVS                             ASAP7 has no LVS deck, so metal and vias were
@@ -573,274 +611,66 @@ IR drop                         static only, with ideal supplies at the M9
                                 density limit is checked
 equivalence                     the routed netlist is proven equal with
                                 scan_en and test_mode at 0 only, so the
-                                scan_out ports are not compared, and 21 of
-                                83,677 compare points against the RTL rest
+                                scan_out ports are not compared, and 23 of
+                                84,307 compare points against the RTL rest
                                 on 64 random runs of 20,000 cycles instead
                                 of a proof (run S)
+one-lane build                  the RTL's one-lane option (LANES = 1) is not
+                                laid out, and every view is of the two-lane
+                                build
 ==============================  ==============================================
 
-10 Release 1.1
+10 Spare cells
 ==============
 
-Release 1.1 adds the slice's base count to the status beat (interface
-datasheet, section 5.4) by an ECO on the routed database of release
-1.0. The chip team updates what the following table lists. Everything
-else (ports, pins and their order, outline, supplies, the port budgets
-of each mode, the grade set-up, beat order and handshakes) stays as in
-release 1.0, and the frozen check of the 1.1 sign-off run shows that ports,
-pins, pin order and outline are unchanged.
+The layout carries 108 groups of 17 spare cells for a later metal-only
+fix (cdec_slice specification, section 14). Each group holds the mix of
+the specification's section 14.1, abutted in one row from the
+lower-left corner given in the map, in this order: spare_gG_inv1_1 and
+_2, inv2_1 and _2, nand2_1 and _2, nor2_1 and _2, aoi22_1, oai22_1,
+xor2_1, buf_1, sdff_1 and _2, icg_1, tielo_1 and tiehi_1. Every input
+is tied to the group's net spare_gG_tie_low, and every output is open,
+so the spares switch nothing and belong to no clock tree or scan chain.
+Groups 1 to 86 stand on the 17.28 um grid, and groups 87 to 108 at the
+centres of the grid squares over the assembler, the input parser and
+the configuration unit.
 
-======================  =========================================================
-Item                    Change for release 1.1
-======================  =========================================================
-driver and host model   status beat bytes 12 to 15 hold ``bases``, the sum of RL
-                        over the records that bytes 2 to 3 count; 0 on raw and
-                        PROTOCOL beats; release 1.0 sends 0 there
-views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner
-                        and the timing reports come from ``build/eco/handoff/``
-                        (``make eco-handoff``); the LEF's pins equal release
-                        1.0's
-scan                    200 flops more; the chains hold 1,693 to 1,723 flops,
-                        and several begin with a new flop, so the test patterns
-                        and chain lists are generated again from the 1.1
-                        netlist and ``build/eco/layout/scan_chains.txt``
-constraints             the same budgets from the same SDC source; the
-                        hand-off SDC of each mode names as -reference_pin the
-                        register at the mean clock arrival of the 1.1 tree
-                        (clk_core: u_config.g_copy[0].g_symbol[38].symbol_q[2];
-                        clk_host: u_out_port.m_axis_tdata[39]), not release
-                        1.0's, so the 1.1 files replace the 1.0 ones
-timing and power        the figures of sections 3, 6 and 7 for release 1.1 are
-                        those of the ECO's sign-off run (``runs/eco_1_1.rst``)
-======================  =========================================================
-
-11 Speed grade 938
-==================
-
-The 938 grade is the release 1.1 function closed at a clk_core period
-of 1.066 ns (938.1 MHz), for a memory controller that runs LPDDR5X at
-7,500 MT/s on the same 32-bit channel (cdec_slice specification,
-section 13). Ports, pins and their order, outline, supplies, the grade
-set-up, beat order and handshakes stay as in release 1.1. The layout is
-a separate implementation, so its cells, chains and tree differ from
-release 1.1's.
-
-The following table gives the clock and reset figures of the grade
-beside those of release 1.1. The measured figures of the grade come
-from the own checks of its build (run 26, ``runs/grade_938.rst``).
-
-===================================  ==========================  ==========================
-Figure                               Release 1.1                 938 grade
-===================================  ==========================  ==========================
-clk_core period, func                1.176 ns (850.3 MHz)        1.066 ns (938.1 MHz)
-clk_host period                      2.000 ns (500 MHz)          2.000 ns (500 MHz)
-shift mode, both clocks              10 ns (100 MHz)             10 ns (100 MHz)
-setup uncertainty, clk_core          35 ps                       35 ps
-s_axis_* outside, max / min          530 / 0 ps                  530 / 0 ps
-s_axis_* inside the block            611 ps                      501 ps
-m_axis_* outside, max / min          1,000 / 0 ps                1,000 / 0 ps
-crossing and reset port bound        1,176 ps                    1,066 ps
-reset minimum length                 16 clk_host cycles (32 ns)  16 clk_host cycles (32 ns)
-the same in clk_core cycles          28 (32.9 ns)                31 (33.0 ns)
-clk_core insertion, SS derated       321.5 ps                    313.3 ps
-clk_core skew, SS                    35.3 ps                     23.3 ps
-clk_host insertion, SS derated       225.4 ps                    215.4 ps
-clk_host skew, SS                    19.9 ps                     19.8 ps
-===================================  ==========================  ==========================
-
-The chip team updates what the following table lists for the grade.
-
-======================  =========================================================
-Item                    Change for the 938 grade
-======================  =========================================================
-clock                   clk_core at 1.066 ns; the chip's tree balances the memory
-                        controller against the grade's insertion delay
-reset                   a reset counted in clk_core cycles is held for 31
-views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner,
-                        the SDC of each mode and the aged timing reports come
-                        from ``build/g938/handoff/`` (``make g938-handoff``),
-                        with a manifest that names the commit
-constraints             ``constraints/cdec_slice_938_func.sdc`` and
-                        ``_shift.sdc``; the hand-off SDC of each mode names as
-                        -reference_pin the register at the mean clock arrival
-                        of the grade's tree
-scan                    16 chains of 1,705 to 1,706 flops; the test patterns
-                        and chain lists are generated from the grade's netlist
-                        and ``build/g938/place/scan_chains.txt``
-======================  =========================================================
-
-12 Release 2.0
-==============
-
-Release 2.0 implements the release 1.1 function afresh at 850 MHz on
-the same outline, macro places, pin plan and power grid, with the 200
-registers of release 1.1 behind clock gates and with spare cells for a
-later metal-only fix (cdec_slice specification, section 14). Ports,
-pins and their order, supplies, the grade set-up, beat order and
-handshakes stay as in release 1.1. The layout is a new implementation,
-so its cells, chains and tree differ from release 1.1's.
-
-The chip team updates what the following table lists for release 2.0.
-
-======================  =========================================================
-Item                    Change for release 2.0
-======================  =========================================================
-function                as release 1.1 at the ports; the release 1.1 bench
-                        passes on it unchanged
-views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner,
-                        the SDC of each mode and the aged timing reports come
-                        from ``build/r2/handoff/`` (``make r2-handoff``), with a
-                        manifest that names the commit
-constraints             the release 1.1 constraints; the hand-off SDC of each
-                        mode names as -reference_pin the register at the mean
-                        clock arrival of the release 2.0 tree
-scan                    16 chains of 1,705 to 1,706 flops of the design; the 212
-                        spare flops are in no chain. The test patterns and chain
-                        lists are generated from the release 2.0 netlist and
-                        ``build/r2/place/scan_chains.txt``
-spare cells             106 groups of 17 cells (1,802 cells, 230.3 um2) at the
-                        places of section 12.1, fixed, don't-touch, inputs tied
-                        low and outputs open
-======================  =========================================================
-
-12.1 Spare map
+10.1 Spare map
 --------------
 
-Each group holds the mix of the specification's section 14.3, abutted in
-one row from the lower-left corner given here in the listed order:
-spare_gG_inv1_1 and _2, inv2_1 and _2, nand2_1 and _2, nor2_1 and _2,
-aoi22_1, oai22_1, xor2_1, buf_1, sdff_1 and _2, icg_1, tielo_1 and
-tiehi_1. Its input net is spare_gG_tie_low. Groups 1 to 86 stand on the
-17.28 um grid, and groups 87 to 106 at the centres of the grid squares
-over the assembler, the input parser and the configuration unit. The
-following table is the spare map of the release 2.0 build, and
-``doc/spare_map.csv`` holds the same map with every cell's name, which
-the spare check of ``make r2-own-checks`` compares with the final DEF.
+The following table is the spare map of the build of run 41.
+``doc/spare_map.csv`` holds the same map with every cell's name, copied
+by ``make spare-map`` from the placement of that build. The spare
+check of the own checks compares it with the final DEF. On the build of
+run 41 it found every group where the map puts it, with its inputs on
+the tie net, its outputs open and no spare in a chain, and it failed
+its group count and area items, which still expect 106 groups.
 
 .. include:: spare_map_table.rst
 
-12.2 Metal-only fixes
+10.2 Metal-only fixes
 ---------------------
 
-A later fix on release 2.0 may change only the routing layers and vias
-from V1 to M7 (specification, section 14.6). Every base layer up to M1
-and the power layers M8 and M9 stay as they are, so the GDS layers of
-the base and the power grid must be equal by a layer XOR to release
-2.0's. A fix picks its cells from the nearest groups of the map. A new
-gate cuts a spare's inputs from its tie net and wires them to the
-logic. A new register takes a spare scan flip-flop with its clock from a leaf
-net of its domain that is free-running or open in every cycle in which
-it loads, its reset folded into its D logic and its place in a chain of
-its own clock domain, and a new clock gate takes the group's ICG with
-its test enable from scan_en or test_mode. The fixed layout is then
-timed, checked and signed off as a new release, with new chain lists and
-views.
+A fix on this layout may change only the signal routing layers and
+their vias, from V1 to M7 (cdec_slice specification, section 14.4).
+Every base layer up to M1 and the power layers M8 and M9 stay as they
+are, so the GDS layers of the base and the power grid must be equal to
+this release's by a layer XOR. A fix picks its cells from the nearest
+groups of the map. A new gate cuts a spare's inputs from its tie net
+and wires them to the logic. A new register takes a spare scan
+flip-flop, with its clock from a leaf net of its own domain, its reset
+folded into its D logic and its place in a chain of that domain. A new
+clock gate takes the group's ICG with its test enable from scan_en or
+test_mode. The fixed layout is then timed, checked and signed off as a
+new release, with new chain lists and views.
 
-13 Release 2.1
-==============
+11 Earlier releases
+===================
 
-Release 2.1 sends the decode cause in byte 5 of a DECODE status beat
-(interface datasheet, section 5.4) and is otherwise release 2.0. It is a
-metal-only fix on release 2.0's routed layout with release 2.0's spare
-cells (cdec_slice specification, section 15): every cell, place and
-base layer of release 2.0 stays, and only the masks of section 13.1
-change. The chip team updates what the following table lists for
-release 2.1.
-
-======================  =========================================================
-Item                    Change for release 2.1
-======================  =========================================================
-function                byte 5 of a DECODE status beat holds the cause 1 to 4;
-                        every other byte and beat as release 2.0
-views                   GDS, netlist, LEF, Liberty per corner, SPEF per corner,
-                        the SDC of each mode and the aged timing reports come
-                        from ``build/r21/handoff/`` (``make r21-handoff``), with
-                        a manifest that names the commit
-masks                   the ten of section 13.1; all other masks are release
-                        2.0's
-scan                    chains 4 and 6 each gain spare flip-flops (section
-                        13.3); the test patterns and chain lists are generated
-                        again from the release 2.1 netlist and
-                        ``build/r21/layout/scan_chains.txt``
-spare cells             29 of release 2.0's spares carry the fix (section
-                        13.2); the rest stay tied and unclocked
-======================  =========================================================
-
-13.1 Changed masks
-------------------
-
-The mask comparison (``make r21-mask-compare``) XORs release 2.0's GDS
-with release 2.1's layer by layer. The masks M2, M3, M4, M5 and M6 and
-the vias V1, V2, V3, V4 and V5 differ, and every other layer is the
-same, V0 and M1 included. The fix's nets are routed on M2 to M4 with
-V1 to V3. Four existing nets that the fix taps (net30288, a copy of
-mq_valid, net22977, a copy of the assembler's reset, net20429, the
-scan enable of status_code, and _088293_, the inverted status load)
-had part of their wire on M5 or M6 in release 2.0. They are routed
-again on M2 to M4, so that wire goes, and M5, M6, V4 and V5 change
-with it. No other net's wiring moved.
-
-13.2 Used spares
-----------------
-
-The following table gives each spare that the fix uses, with its
-function and the net that it drives. ``r21/spare_use.csv`` holds every
-pin and net, and the spare check of ``make r21-own-checks`` compares it
-with the final DEF.
-
-==================  =========  ==================================  ================
-Spare               Cell       Function                            Output net
-==================  =========  ==================================  ================
-spare_g39_aoi22_1   AOI22x1    bit 1 next value                    cause_next1
-spare_g39_buf_1     BUFx2      scan link, bit 1 to bit 2           cause_chain1
-spare_g39_inv1_2    INVx1      bit 1 held, inverted                cause_hold_n1
-spare_g39_nand2_1   NAND2x1    cause value, bit 0, inverted        cause_value_n0
-spare_g39_nand2_2   NAND2x1    cause value, bit 1, inverted        cause_value_n1
-spare_g39_nor2_1    NOR2x1     state[1], out of reset              cause_state1_run
-spare_g39_nor2_2    NOR2x1     bit 1 held                          cause_hold1
-spare_g39_oai22_1   OAI22x1    out_tdata[41] next value            cause_out1
-spare_g39_sdff_1    SDFHx1     decode_cause[1]                     cause_qn1
-spare_g103_aoi22_1  AOI22x1    bit 0 next value                    cause_next0
-spare_g103_buf_1    BUFx2      status_code write enable            cause_write
-spare_g103_inv2_1   INVx2      the same, inverted                  cause_write_n
-spare_g103_inv2_2   INVx2      cause bit 0                         cause_q0
-spare_g103_nand2_1  NAND2x1    bit 0 held, inverted                cause_hold_n0
-spare_g103_nand2_2  NAND2x1    cause value, bit 2, inverted        cause_value_n2
-spare_g103_nor2_1   NOR2x1     state[2], out of reset              cause_state2_run
-spare_g103_nor2_2   NOR2x1     arith_failed and state[0]           cause_arith_state0
-spare_g103_sdff_1   SDFHx1     decode_cause[0]                     cause_qn0
-spare_g104_aoi22_1  AOI22x1    bit 2 next value                    cause_next2
-spare_g104_buf_1    BUFx2      status load, inverted               cause_load_n
-spare_g104_inv1_1   INVx1      bit 2 held, inverted                cause_hold_n2
-spare_g104_inv1_2   INVx1      status load                         cause_load
-spare_g104_nand2_1  NAND2x1    status load and bit 0, inverted     cause_select_n0
-spare_g104_nand2_2  NAND2x1    out_tdata[40] next value            cause_out0
-spare_g104_nor2_2   NOR2x1     bit 2 held                          cause_hold2
-spare_g104_oai22_1  OAI22x1    out_tdata[42] next value            cause_out2
-spare_g104_sdff_2   SDFHx1     decode_cause[2]                     cause_qn2
-spare_g105_nand2_1  NAND2x1    no arithmetic cause in S_HEADER     cause_not_arith
-spare_g105_nor2_1   NOR2x1     mq_valid and mq_have both low       cause_mq_idle
-==================  =========  ==================================  ================
-
-13.3 Spare map and chains
--------------------------
-
-The spare map of section 12.1 holds for release 2.1, less the cells of
-section 13.2: groups 39, 103 and 104 keep 8 free cells each and group
-105 keeps 15 (its XOR2, buffer, the two scan flip-flops and the clock
-gate among them). Every free spare keeps its inputs on its group's tie
-net.
-
-The fix's flip-flops join two clk_core chains, as the following table
-gives. The new links are timed in shift mode at the fast corner.
-
-=====  ======================  ======  ==========================================================
-Chain  Domain                  Length  Change
-=====  ======================  ======  ==========================================================
-4      clk_core                1,706   spare_g103_sdff_1 (decode_cause[0]) ahead of
-                                       status_code[0]; the chain no longer inverts
-6      clk_core                1,707   spare_g39_sdff_1 and spare_g104_sdff_2 (decode_cause[1]
-                                       and [2]) between position_q[6] and position_q[3] of
-                                       u_assembler.g_position[3], the link through
-                                       spare_g39_buf_1; the chain still inverts
-=====  ======================  ======  ==========================================================
+The views of releases 1.0, 1.1, 2.0 and 2.1 and of the 938 grade are no
+longer built from this tree. They are built at commit 81b8911, where
+``make handoff`` gives release 1.0's and ``make eco-handoff``,
+``make r2-handoff``, ``make r21-handoff`` and ``make g938-handoff`` give
+those of release 1.1, release 2.0, release 2.1 and the 938 grade, each
+with a manifest that names the commit. The integration notes at that
+commit describe them.
