@@ -1305,20 +1305,22 @@ the configuration unit, so the grid is doubled over them. Every grid
 square in which these three units hold more than half of the placed
 standard-cell area after global placement gets one more group at its
 centre. The flow reports the count of each kind in the placement log.
-The following table gives the figures of the release 2.0 build (runs
-27 and 28), whose macros, rows and grid the present layout keeps.
+The following table gives the figures of the build of run 41, from its
+placement log (``build/place/spare_cells.txt``).
 
-=============================================  ======================
-Figure (release 2.0 build)                     Value
-=============================================  ======================
+=============================================  ============================
+Figure (run 41)                                Value
+=============================================  ============================
 grid points under a macro or its halo          82
 grid points with no free place                 8
 groups on the grid                             86
-groups over the three control units            20
-groups, cells                                  106, 1,802
-spare area                                     106 x 2.172 = 230.3 um2
-share of the placed cell area                  about 1.0%
-=============================================  ======================
+grid squares over the three control units      29
+of them under a macro or with no free place    5, 2
+groups over the three control units            22
+groups, cells                                  108, 1,836
+spare area                                     234.62 um2 (108 x 2.172)
+share of the cell area after global placement  1.15% of 20,344 um2
+=============================================  ============================
 
 The spare cells are kept out of the synthesized netlist and its cell
 count, and are counted apart in every table of this specification.
@@ -1375,25 +1377,27 @@ and signed off as a new release.
 
 The spare cells switch nothing, because every input is tied, so they
 add only their leakage to the power of the workload run. The following
-table gives the figures of the release 2.0 build, which carried the
-same spare groups on the same outline, until a build of the present RTL
-measures them again. The macro figures rest on the typical-only SRAM
-models.
+table gives the figures of the build of run 41, in a clean clone of
+commit e6053fb. Setup, hold, power, IR drop and the synthesized cells
+come from its sign-off run, the clock figures and the SLVT share from
+the own checks of that build, and the spare cells from its placement
+log. The macro figures rest on the typical-only SRAM models.
 
-===============================  ===================
-Figure (release 2.0 build)       Value
-===============================  ===================
-setup, func SS (aged)            +34.9 ps
-hold, FF                         +10.3 ps
-clk_core insertion / skew, SS    340.0 / 34.8 ps
-clk_host insertion / skew, SS    224.7 / 19.6 ps
-SLVT share                       3.0%
-power, workload                  73.19 mW (run 28)
-clock power, workload            6.96 mW (run 28)
-IR drop                          0.85%
-synthesized cells                86,901
-spare cells                      1,802 (230.3 um2)
-===============================  ===================
+===============================  ==========================================
+Figure (run 41)                  Value
+===============================  ==========================================
+setup, func SS (aged)            +50.9 ps
+hold, FF                         +9.9 ps
+clk_core insertion / skew, SS    331.5 / 31.6 ps
+clk_host insertion / skew, SS    208.9 / 15.0 ps
+SLVT share                       4.6% of 149,519 instances in the final
+                                 layout (3.4% of 137,066 after placement)
+power, workload                  73.63 mW
+clock power, workload            7.12 mW
+IR drop                          0.82% (VDD), 0.60% (VSS)
+synthesized cells                87,788
+spare cells                      1,836 (234.62 um2)
+===============================  ==========================================
 
 15 Decode cause
 ===============
