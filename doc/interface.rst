@@ -436,9 +436,9 @@ rst_host_n resets the clk_host domain and the core side's view of the
 host reset. Assertion and release both act at the next edge of each
 clock. The output FIFO's pointers still return to zero through its hold
 flags and their synchronizers, so in test mode a reset must stay
-asserted for at least 12 cycles of each clock to leave the FIFO empty. Every clock gate is open in test mode, so a register bank
-behind a gate loads at every edge of its clock whether or not its
-enable is set.
+asserted for at least 12 cycles of each clock to leave the FIFO empty.
+Every clock gate is open in test mode, so a register bank behind a gate
+loads at every edge of its clock whether or not its enable is set.
 
 The following table gives what the ports show with test_mode at 1 and
 scan_en at 0.
@@ -667,5 +667,5 @@ records leave in index order. The block buffer read port, the series
 buffer pages and the output FIFO are shared inside the block; their
 arbitration changes timing only, never the order or contents of the
 output. The lane count changes timing only as well, except for the
-one-lane BLOCK sizes of section 2.6. Configuration for slice n+1 may arrive while slice n decodes and
-never changes slice n's output.
+one-lane BLOCK sizes of section 2.6. Configuration for slice n+1 may
+arrive while slice n decodes and never changes slice n's output.

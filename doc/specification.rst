@@ -1210,8 +1210,10 @@ equivalence                each netlist is proven equal to the RTL, with
                            scan_en at 0 and the scan outputs left out
 =========================  ================================================
 
-The figures in this document are estimates from the requirements and the
-kit. Measured figures are kept in the run records.
+The figures of the plan in sections 1 to 12 are estimates from the
+requirements and the kit, and measured figures are kept in the run
+records. Section 14 gives the spare cells' measured figures, since the
+spare check holds the build to them.
 
 13 Speed grade 938
 ==================
