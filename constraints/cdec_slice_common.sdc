@@ -78,7 +78,8 @@ set_output_delay {*}$core_reference -min 0              $scan_out_ports
 # ----------------------------------------------------------------------
 
 # Each bound is one clk_core period from launch to capture, without the
-# tree's latency. The reset ports are bounded in each mode's file.
+# tree's latency. The reset ports are bounded in the functional mode's
+# file, and shift mode holds them released.
 set crossing_bound 1176
 
 # FIFO write pointer: Gray code into the clk_host synchronizer, so at
@@ -100,11 +101,13 @@ set_false_path -hold \
 # starts to cross, so a word only has to beat its pointer.
 set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_cells {u_out_fifo.g_entry*.entry_data*}] -to [get_clocks clk_host]
-# No reset clears a word, and a word is written again only after the
-# read side has committed it and the commit pointer has crossed back.
-# A clk_host register loads a word only once the synchronized write
-# pointer shows it written, so no load meets a changing word and hold
-# is void.
+# No reset clears a word, and a clk_host register loads a word only
+# once the synchronized write pointer shows it written. In operation a
+# slot is written again only after the read side has committed its word
+# and the commit pointer has crossed back. After a reset, which returns
+# both pointers to zero, the read side loads no slot until the
+# synchronized write pointer shows its new word. So no load meets a
+# changing word, and hold is void.
 set_false_path -hold \
   -from [get_cells {u_out_fifo.g_entry*.entry_data*}] -to [get_clocks clk_host]
 

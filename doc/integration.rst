@@ -643,8 +643,9 @@ The following table is the spare map of the build of run 41.
 by ``make spare-map`` from the placement of that build. The spare
 check of the own checks compares it with the final DEF. On the build of
 run 41 it found every group where the map puts it, with its inputs on
-the tie net, its outputs open and no spare in a chain, and it failed
-its group count and area items, which still expect 106 groups.
+the tie net, its outputs open and no spare in a chain, with 108
+groups (86 on the grid, 22 over the control units) and 234.62 um2 of
+spare cells, as the specification (section 14) gives.
 
 .. include:: spare_map_table.rst
 

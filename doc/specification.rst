@@ -11,9 +11,9 @@ cdec_slice specification
 
 cdec_slice is one of the eight CRAM slice decoders of the decompression
 ASIC on a genomics storage card. It is a flat ASAP7 block of about
-86,000 cell instances (the requirements estimated 50,000, section 4)
-and 11 SRAM macros, built at long-life grade for
-ten years of continuous service. Compressed slices arrive from the
+88,000 synthesized cells (the requirements estimated 50,000, section 4)
+and 11 SRAM macros, built at long-life grade for ten years of
+continuous service. Compressed slices arrive from the
 LPDDR5 memory controller on a 256-bit AXI4-Stream at 850 MHz (clk_core),
 and decoded records leave for the host DMA on a 256-bit AXI4-Stream at
 500 MHz (clk_host). What is seen at the ports is specified in the
@@ -1210,10 +1210,11 @@ equivalence                each netlist is proven equal to the RTL, with
                            scan_en at 0 and the scan outputs left out
 =========================  ================================================
 
-The figures of the plan in sections 1 to 12 are estimates from the
-requirements and the kit, and measured figures are kept in the run
-records. Section 14 gives the spare cells' measured figures, since the
-spare check holds the build to them.
+Sections 4 and 7 give measured figures of the frozen synthesis, which
+they name as such. The other figures of sections 1 to 12 are estimates
+from the requirements and the kit, and the measured figures of each
+build are kept in the run records. Section 14 gives the spare cells'
+measured figures, since the spare check holds the build to them.
 
 13 Speed grade 938
 ==================

@@ -56,7 +56,7 @@ module cdec_slice #(
   );
 
   // Each domain's view of the other reset is that domain's own reset,
-  // taken through one synchronizer register, so that all of its users,
+  // taken through a two-stage synchronizer, so that all of its users,
   // which keep running through that reset, see the assertion and the
   // release at the same edge.
   cdec_reset_view u_host_reset_core_sync (

@@ -130,10 +130,13 @@ Mutants, all / control             26 of 30 / 16 of 20      26 of 30 / 16 of 20
 Exceptions / excepted endpoints    23 / 10,013              25 / 3,837
 =================================  =======================  =======================
 
-Release 3.0 has 10 more flip-flops than release 2.0: the three reset
-views, the two hold flags and their synchronizers, less the four
-asynchronous flip-flops of the old peer synchronizers. They and the
-repaired FIFO account for most of the 887 more cells. The excepted
+Release 3.0 has 10 more flip-flops than release 2.0. Three hold
+release 2.1's decode cause. The repairs add seven: the six of the three
+reset views, the two hold flags, the four of their synchronizers and
+the three of the host reset counter, less the four asynchronous
+flip-flops of the old peer synchronizers and the four of the old reset
+hold counter. These and the repaired FIFO account for most of the 887
+more cells. The excepted
 endpoints fell from 10,013 to 3,837, since no reset reaches the FIFO
 words any more and the reset ports' bounds end at far fewer registers.
 
@@ -209,8 +212,9 @@ moved them into bound probes.
 =================
 
 - The one-lane build is not laid out; its figures are the bench's.
-- The reset-spread runs need a simulator that forces an input port
-  apart from its net, so they run on the project's simulator only.
+- The +spread runs need a simulator that forces an input port apart
+  from its net, so they run on the project's simulator only; the
+  +spread=phase copies force nothing and run in Verilator as well.
 - The recovery time of 20 ns is a rule on the integrator, because the
   hold flags are levels; a request and acknowledge handshake would
   remove it.

@@ -146,7 +146,7 @@ reason = "the host reset synchronizer asserts with its port, so the output stage
 scheme = "qualified"
 from   = ["u_out_fifo.g_entry[*].entry_data"]
 to     = ["u_out_port.*"]
-reason = "FIFO words are never cleared, and the output stage loads a word only after the synchronized write pointer shows it written; a word is written again only after its commit has crossed back"
+reason = "FIFO words are never cleared, and the output stage loads a word only after the synchronized write pointer shows it written; in operation the write side writes a slot again only after its word was committed and the commit pointer has crossed back, and after a reset, which returns both pointers to zero, the read side loads no slot until the synchronized write pointer shows its new word"
 
 # ----------------------------------------------------------------------
 # Bench runs beyond those of design.json
