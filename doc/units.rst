@@ -296,7 +296,7 @@ read_view_hold  clk_core the core reset is seen (wr_rst), or  u_read_view_hold_s
 
 cdec_out_port registers every m_axis output, holds a presented beat
 through a core reset, then sends the abort beat and the CORE_RESET
-status beat of the interface specification (section 3.1). It takes
+status beat of the interface datasheet (section 3.1). It takes
 core_reset (core_reset_host) beside its own rst.
 
 4 Wrappers
