@@ -153,6 +153,26 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     release 2.1 fails on frozen layer
     M1 only; DEFs and GDS equal run
     32's
+38  release 2.1's frozen check again    frozen of    --     --   --    --       --    --
+    in a clean clone of commit          2.1
+    81b8911 (sign-off 1.6d): layer M1
+    fails, 53 changes; DEFs equal run
+    37's (``release_3_0.rst``)
+39  release 3.0 sources before the      final        +34.7  0    +7.9  0        --    36,832
+    repairs, spare cells, clean clone
+    of commit 7d450c4
+40  repaired RTL, clean clone of        final        +41.1  0    +8.3  0        --    36,641
+    commit 9075275; crossings check
+    fails 3 of 7, then passes with the
+    new entries
+41  release 3.0, whole sign-off run     sign-off     +50.9  0    +9.9  0        0     36,641
+    with --record, clean clone of
+    commit e6053fb, SIGNOFF PASS
+42  make signoff in a clean clone of    release      +50.9  0    +9.9  0        0     36,641
+    commit 5c53373: release run fails
+    on mutants alone (25 of 30), own
+    checks pass; DEF and GDS equal
+    run 41's
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -160,6 +180,11 @@ and run 8 at one; the others met it. The slacks of runs 13 to 18 are
 sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
+
+Runs 38 to 42 are release 3.0 (``release_3_0.rst``), except run 38,
+which tried release 2.1's frozen check again. The figures of runs 39 and
+40 are the flow's final report; those of runs 41 and 42 are sign-off's,
+the worst of every mode and corner, with the flow's design area.
 
 Runs 27 to 33 are release 2.0 (``release_2_0.rst``). The final
 figures of runs 27 and 28 are the flow's report, with its design area;
