@@ -9,7 +9,7 @@ Release 3.0 runs
 Release 3.0 takes the functions of releases 1.1, 2.0 and 2.1 into the
 RTL itself and repairs four faults of all earlier releases. It is laid
 out afresh on their outline, macro places, pin plan and power grid, with
-the spare cells of release 2.0. This record covers runs 38 to 42.
+the spare cells of release 2.0. This record covers runs 38 to 43.
 
 1 Faults and repairs
 ====================
@@ -73,8 +73,12 @@ Run  Command and build                               Result
 41   ``make signoff-run`` in a clean clone of        SIGNOFF PASS, 28 passed, 5,190 s after a 271 s build;
      commit e6053fb, then ``make own-checks``        own checks pass but the spare check, which held
                                                      release 2.0's group counts (section 4)
-42   ``make signoff`` in a clean clone of commit     see section 5
-     5c53373
+42   ``make signoff`` in a clean clone of commit     release run SIGNOFF FAIL on mutants alone (25 of
+     5c53373                                         30 at the release bars), record 16 of 16, own
+                                                     checks pass; DEF and GDS equal run 41's
+43   ``signoff run --only                            PASS; mutants 26 of 30 and 16 of 20 by the
+     lock,design,bench,coverage,mutants`` at         design file's runs alone (section 5)
+     commit 00f7d74
 ===  ==============================================  =====================================================
 
 3 Sign-off of run 41
@@ -173,7 +177,36 @@ passed on the same build. The other own checks gave:
 5 Whole sign-off run 42
 =======================
 
-@@RUN42@@
+Run 42 is ``make signoff`` in a clean clone of commit 5c53373 with an
+empty HOME: a clean build to GDS with the hand-off (337 s), the release
+run against the committed record, and the own checks. Its final DEF
+equals run 41's (51f43270...), and its GDS equals run 41's by an empty
+XOR on all 42 layers (``scripts/gds_xor.py``, 151 s). The used memory
+peaked at 25,853 MB, and the whole run took 5,938 s. Every own check
+passed, the spare check included. The release run failed one check:
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 5164 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+            note: survivor 11 (all): rtl/cdec_reset_sync.sv:28: '!rst_n' stuck at 0 in 'test_mode ? !rst_n : !release_stage2', in the logic of u_core_reset_sync.rst
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL cdec_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release only the twelve runs of the design file count. Mutant 11
+holds the core reset's bypass inactive in test mode, and only the extra
+run +test=test_mode caught it, so run 41, which counted the extra runs,
+caught 26 of 30 and run 42 caught 25. The both_reset run now ends with
+a core reset in test mode and checks that s_axis_tready is low through
+it (commit 00f7d74). On a copy of the RTL with the mutant that run
+fails with "s_axis_tready high during rst_core_n in test mode" on seeds
+1 and 2, and the RTL passes on seeds 1 to 4. Run 43, ``signoff run
+--only lock,design,bench,coverage,mutants`` on that commit, passed all
+five checks, with mutant 11 caught by test=both_reset, and reported 26
+of 30 over all modules and 16 of 20 in control logic (86.7% and 80.0%)
+by the design file's runs alone, which is what binds at a release.
+A release run of that commit was not made, so release 3.0 is not
+signed off at the release bars.
 
 6 Tests of the repairs
 ======================
@@ -211,6 +244,9 @@ moved them into bound probes.
 7 Not run or open
 =================
 
+- Release 3.0 is not signed off at the release bars: run 42's release
+  run failed on mutants, and no release run was made after the bench
+  change that catches survivor 11 (section 5).
 - The one-lane build is not laid out; its figures are the bench's.
 - The +spread runs need a simulator that forces an input port apart
   from its net, so they run on the project's simulator only; the

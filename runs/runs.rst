@@ -173,6 +173,9 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
     on mutants alone (25 of 30), own
     checks pass; DEF and GDS equal
     run 41's
+43  bench of commit 00f7d74: design,    bench and    --     --   --    --       --    --
+    bench, coverage and mutants pass,   mutants
+    26 of 30 by the design file's runs
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -181,7 +184,7 @@ sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
 
-Runs 38 to 42 are release 3.0 (``release_3_0.rst``), except run 38,
+Runs 38 to 43 are release 3.0 (``release_3_0.rst``), except run 38,
 which tried release 2.1's frozen check again. The figures of runs 39 and
 40 are the flow's final report; those of runs 41 and 42 are sign-off's,
 the worst of every mode and corner, with the flow's design area.
