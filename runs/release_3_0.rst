@@ -9,7 +9,7 @@ Release 3.0 runs
 Release 3.0 takes the functions of releases 1.1, 2.0 and 2.1 into the
 RTL itself and repairs four faults of all earlier releases. It is laid
 out afresh on their outline, macro places, pin plan and power grid, with
-the spare cells of release 2.0. This record covers runs 38 to 43.
+the spare cells of release 2.0. This record covers runs 38 to 46.
 
 1 Faults and repairs
 ====================
@@ -79,6 +79,14 @@ Run  Command and build                               Result
 43   ``signoff run --only                            PASS; mutants 26 of 30 and 16 of 20 by the
      lock,design,bench,coverage,mutants`` at         design file's runs alone (section 5)
      commit 00f7d74
+44   ``make signoff`` in a clean clone of commit     release run SIGNOFF PASS, 29 passed; own checks
+     12b867e                                         pass; DEF and GDS equal run 41's (section 6)
+45   ``signoff run signoff/cdec_slice_r21.toml       release 2.1's 'tool:' row tried again on run 38's
+     --only frozen`` on run 38's build               build with sign-off 1.6d: OPEN, frozen 12 of 13,
+                                                     layer/M1 still counts the 53 new VIA12; 179 s
+46   ``make signoff`` in a clean clone of commit     release run SIGNOFF PASS, 29 passed, mutants 26 of
+     92c75e8                                         30 and 17 of 20; own checks pass; DEF and GDS
+                                                     equal run 41's (section 6)
 ===  ==============================================  =====================================================
 
 3 Sign-off of run 41
@@ -205,10 +213,75 @@ fails with "s_axis_tready high during rst_core_n in test mode" on seeds
 five checks, with mutant 11 caught by test=both_reset, and reported 26
 of 30 over all modules and 16 of 20 in control logic (86.7% and 80.0%)
 by the design file's runs alone, which is what binds at a release.
-A release run of that commit was not made, so release 3.0 is not
-signed off at the release bars.
+The release run of a later commit, run 44, is in section 6.
 
-6 Tests of the repairs
+6 Release runs 44 and 46
+========================
+
+Run 44 is ``make signoff`` in a clean clone of commit 12b867e, which
+holds the both_reset change, with an empty HOME. Its final DEF equals
+run 41's (51f43270...), and its GDS equals run 41's by an empty XOR on
+all 42 layers (``scripts/gds_xor.py``). The release run ended as
+follows (``build/signoff_release.log``):
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 3884 s
+    PASS  drc          3 of 3 items passed, 4338 s
+    PASS  mutants      2 of 2 items passed, 4858 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 41's, but for branch coverage of 96.7% in place
+of 96.8%, because a release run counts the design file's runs alone
+(98.5% of lines in both). The mutant check caught 26 of 30 over all
+modules and 16 of 20 in control logic with the design file's runs
+alone, and left the survivors of run 41 but for 11: 1, 9, 15 and 29
+over all modules, 98, 103, 104 and 111 in control logic. Every own check passed. The whole run took 5,584 s, and the used
+memory peaked at 28,090 MB.
+
+Survivors 15, 103, 104 and 111 were then probed on copies of the RTL
+with the one instance changed (the testbench document, section 6.2).
+Mutant 104, lane 1's early start inverted, sends the same beats but
+slows the workload run from 228 to 238 cycles a record, above the goal
+of 236. The workload run now fails above the goal (commit 92c75e8),
+which catches mutant 104 on seeds 1 to 4. The other three, and 98,
+have traced reasons why no run within the specification shows them at
+the ports. Run 46 is ``make signoff`` in a clean clone of that commit.
+
+Run 46 rebuilt the same DEF (51f43270...) and a GDS whose XOR with
+run 41's is empty on all 42 layers, and its release run ended as
+follows:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 4135 s
+    PASS  drc          3 of 3 items passed, 4390 s
+    PASS  mutants      2 of 2 items passed, 4898 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The following table sets the mutant results of the release runs side
+by side. Each counts only the design file's runs.
+
+==============================  ================  ================  ================
+Figure                          Run 42            Run 44            Run 46
+==============================  ================  ================  ================
+Commit                          5c53373           12b867e           92c75e8
+Mutants over all modules        25 of 30          26 of 30          26 of 30
+Mutants in control logic        16 of 20          16 of 20          17 of 20
+Newly caught (run)              --                11 (both_reset)   104 (workload)
+Lines / branches covered        98.4 / 96.4%      98.5 / 96.7%      98.5 / 96.7%
+Release run                     FAIL              PASS              PASS
+==============================  ================  ================  ================
+
+Every own check passed again. The whole run took 5,632 s, and the used
+memory peaked at 24,077 MB. Release 3.0 is signed off at the release
+bars by run 46.
+
+7 Tests of the repairs
 ======================
 
 Each repair has a test that failed on the RTL before it (commit
@@ -241,12 +314,13 @@ integration of the spread forces inside the bench failed sign-off's
 design check on that rule (CI of commit 461e2fb, function step), which
 moved them into bound probes.
 
-7 Not run or open
+8 Not run or open
 =================
 
-- Release 3.0 is not signed off at the release bars: run 42's release
-  run failed on mutants, and no release run was made after the bench
-  change that catches survivor 11 (section 5).
+- Survivors 1, 9, 15 and 29 over all modules and 98, 103 and 111 in
+  control logic have no case. Each has a reason traced in the RTL (the
+  testbench document, section 6), and survivor 98 was not probed on a
+  copy of the RTL.
 - The one-lane build is not laid out; its figures are the bench's.
 - The +spread runs need a simulator that forces an input port apart
   from its net, so they run on the project's simulator only; the

@@ -176,6 +176,18 @@ Run Change                              Stage        WNS    TNS  Hold  Overflow 
 43  bench of commit 00f7d74: design,    bench and    --     --   --    --       --    --
     bench, coverage and mutants pass,   mutants
     26 of 30 by the design file's runs
+44  make signoff in a clean clone of    release      +50.9  0    +9.9  0        0     36,641
+    commit 12b867e: release run
+    SIGNOFF PASS, own checks pass; DEF
+    and GDS equal run 41's
+45  release 2.1's frozen check again    frozen of    --     --   --    --       --    --
+    on run 38's build (sign-off 1.6d):  2.1
+    layer M1 fails, 53 changes
+46  make signoff in a clean clone of    release      +50.9  0    +9.9  0        0     36,641
+    commit 92c75e8: release run
+    SIGNOFF PASS, mutants 17 of 20 in
+    control logic, own checks pass;
+    DEF and GDS equal run 41's
 === =================================== ============ ====== ==== ===== ======== ===== ========
 
 Runs 2 to 4 missed the 60 ps clock slew limit at up to 22 clock pins,
@@ -184,9 +196,9 @@ sign-off's, the worst of every mode and corner (runs 17 and 18 gave
 the same layout); the flow's own figures of runs 14, 15, 16 and 17 were +25.6, +25.9, +41.1 and +75.8 ps for
 setup and +8.1, +8.8, +8.6 and +9.2 ps for hold.
 
-Runs 38 to 43 are release 3.0 (``release_3_0.rst``), except run 38,
-which tried release 2.1's frozen check again. The figures of runs 39 and
-40 are the flow's final report; those of runs 41 and 42 are sign-off's,
+Runs 38 to 46 are release 3.0 (``release_3_0.rst``), except runs 38
+and 45, which tried release 2.1's frozen check again. The figures of runs 39 and
+40 are the flow's final report; those of runs 41, 42, 44 and 46 are sign-off's,
 the worst of every mode and corner, with the flow's design area.
 
 Runs 27 to 33 are release 2.0 (``release_2_0.rst``). The final
